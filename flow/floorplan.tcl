@@ -168,19 +168,66 @@ foreach inst [concat $banks $templates] { $inst setPlacementStatus FIRM }
 # Hold the scoring array and result unit in the centre gap
 # Placement does not see that the spine blocks Metal1 to Metal4, so left free it spreads these units over
 # both bands, and their nets then detour around the spine. The group keeps them in the gap.
+# The placer keeps other cells out of a group's region, so the gates that feed only the array's registers join
+# the group too: were they left out, they would be placed in the bands and each of their paths would cross the
+# spine twice. A combinational cell joins once every load of its outputs is a member. The region then reaches
+# above and below the spine, by the same height each way, far enough for the members and a share for the clock
+# and repair buffers to fill it to the gap density.
 set gap_left [expr {[um [[[lindex $banks 1] getBBox] xMax]] + $floorplan(side_halo)}]
 set gap_right [expr {[um [[[lindex $banks 4] getBBox] xMin]] - $floorplan(side_halo)}]
 set region [odb::dbRegion_create $block centre_gap]
-odb::dbBox_create $region [dbu $gap_left] [dbu $spine_bottom] [dbu $gap_right] [dbu $spine_top]
 set group [odb::dbGroup_create $region centre_gap]
 set members 0
+set member_area 0.0
+proc cell_area {inst} {
+    set master [$inst getMaster]
+    return [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+}
 foreach inst [$block getInsts] {
     if {[regexp {^u_(score|result)\.} [string map {\\ ""} [$inst getName]]]} {
         $group addInst $inst
         incr members
+        set member_area [expr {$member_area + [cell_area $inst]}]
     }
 }
-puts [format "Centre gap group: %d cells in %.0f to %.0f um" $members $gap_left $gap_right]
+set registers $members
+set changed 1
+while {$changed} {
+    set changed 0
+    foreach inst [$block getInsts] {
+        if {[$inst getGroup] ne "NULL"} continue
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master findMTerm CLK] ne "NULL" || [string match sg13g2_tie* [$master getName]]} continue
+        set loads 0
+        set outside 0
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            set net [$iterm getNet]
+            if {[llength [$net getBTerms]]} { incr outside }
+            foreach other [$net getITerms] {
+                if {$other eq $iterm} continue
+                incr loads
+                if {[[$other getInst] getGroup] eq "NULL"} { incr outside }
+            }
+        }
+        if {$loads && !$outside} {
+            $group addInst $inst
+            incr members
+            set member_area [expr {$member_area + [cell_area $inst]}]
+            set changed 1
+        }
+    }
+}
+set gap_width [expr {$gap_right - $gap_left}]
+set needed [expr {$member_area * (1.0 + $floorplan(gap_buffer_share)) / $floorplan(gap_density)}]
+set reach [expr {max(0.0, ($needed / $gap_width - ($spine_top - $spine_bottom)) / 2.0)}]
+set reach [expr {ceil($reach / $row_height) * $row_height}]
+set region_bottom [expr {$spine_bottom - $reach}]
+set region_top [expr {$spine_top + $reach}]
+odb::dbBox_create $region [dbu $gap_left] [dbu $region_bottom] [dbu $gap_right] [dbu $region_top]
+puts [format "Centre gap group: %d registers and %d gates, %.0f um2, in %.0f to %.0f um by %.2f to %.2f um (%.0f%%)" \
+    $registers [expr {$members - $registers}] $member_area $gap_left $gap_right $region_bottom $region_top \
+    [expr {100.0 * $member_area / ($gap_width * ($region_top - $region_bottom))}]]
 
 # Cut rows under macros and halos
 cut_rows -halo_width_x $floorplan(side_halo) -halo_width_y $halo -row_min_width 20

@@ -37,6 +37,8 @@ set floorplan(spine_gap) 1100.0
 set floorplan(pin_halo) 30.0
 set floorplan(side_halo) 10.0
 set floorplan(row_gap) 20.0
+set floorplan(gap_density) 0.55
+set floorplan(gap_buffer_share) 0.10
 set floorplan(pin_layer_vertical) Metal2
 set floorplan(pin_layer_horizontal) Metal3
 
@@ -82,15 +84,16 @@ set cts(max_utilization) 0.80
 set route(min_layer) Metal2
 set route(max_layer) Metal5
 set route(adjustment) {Metal2 0.5 Metal3 0.35 Metal4 0.1 Metal5 0.1}
-set route(congestion_iterations) 30
+set route(congestion_iterations) 15
 set route(trunk_layers) {Metal2 Metal3 Metal4 Metal5}
 set route(trunk_length) 100
+set route(trunk_ndr) 0
 set route(clock_layers) {Metal3 Metal4 Metal5}
 set route(diode) sg13g2_antennanp
 set route(antenna_margin) 15
 set route(antenna_iterations) 5
 set route(antenna_rounds) 1
-set route(detail_iterations) 40
+set route(detail_iterations) 30
 set route(fill) {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # Pictures
@@ -127,18 +130,43 @@ proc set_wire_model {} {
     foreach {layer value} $route(adjustment) { set_global_routing_layer_adjustment $layer $value }
 }
 
-# Let repair buffers join their group
-# Buffers and delay cells that repair adds belong to no group, and would be legalized out of the centre gap.
-# One whose every other pin is on a group member, or on a buffer that joined already, joins the group. A clock
-# tree cell joins when all its loads do.
+# Let cells join their group
+# The detailed placer treats a group's region as a fence: a cell outside the group cannot stay in it. Cells
+# that global placement, the tree builder or repair put inside the centre gap (the scoring array's gates, clock
+# and repair buffers) would be pushed to the gap's edges, so each one that lies wholly in a region joins that
+# region's group. Buffers and delay cells elsewhere join a group when every other pin is on a member, or on a
+# buffer that joined already; a clock tree cell joins when all its loads do.
 proc join_groups {} {
     set block [ord::get_db_block]
+    set boxes {}
+    foreach group [$block getGroups] {
+        set region [$group getRegion]
+        if {$region eq "NULL"} continue
+        foreach box [$region getBoundaries] {
+            lappend boxes [list $group [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    set inside 0
     set loose {}
     foreach inst [$block getInsts] {
-        if {[$inst getGroup] eq "NULL" && [regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]} {
+        if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [$inst isFixed]} continue
+        set bbox [$inst getBBox]
+        set placed [expr {[$inst getPlacementStatus] ne "NONE" && [$inst getPlacementStatus] ne "UNPLACED"}]
+        set member 0
+        foreach box $boxes {
+            lassign $box group x0 y0 x1 y1
+            if {$placed && [$bbox xMin] >= $x0 && [$bbox xMax] <= $x1 && [$bbox yMin] >= $y0 && [$bbox yMax] <= $y1} {
+                $group addInst $inst
+                incr inside
+                set member 1
+                break
+            }
+        }
+        if {!$member && [regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]} {
             lappend loose $inst
         }
     }
+    puts "$inside cells inside a region joined its group"
     set joined 0
     set changed 1
     while {$changed} {
