@@ -13,8 +13,8 @@ FLOW_RTL ?=
 export FLOW_RTL
 SOURCES := $(if $(FLOW_RTL),$(FLOW_RTL),design.json $(RTL))
 
-.PHONY: all flow synth floorplan power place cts groute route final gds check-floorplan check-clock image pictures \
-    early clean-flow FORCE
+.PHONY: all flow synth floorplan power place cts groute route eco final gds check-floorplan check-clock image pictures \
+    early signoff own-checks bist-fault-final scan-shift-final clean-flow FORCE
 
 all: flow
 
@@ -28,6 +28,7 @@ place: $(BUILD)/place/stamp
 cts: $(BUILD)/cts/stamp
 groute: $(BUILD)/groute/stamp
 route: $(BUILD)/route/stamp
+eco: $(BUILD)/eco/stamp
 final: $(BUILD)/final/stamp
 gds: $(BUILD)/gds/stamp
 
@@ -63,7 +64,11 @@ $(BUILD)/route/stamp: $(BUILD)/groute/stamp FORCE
 	@$(STAMP) $@ --log $(BUILD)/route/route.log \
 	    --inputs $< flow/route.tcl $(SETUP) -- $(OPENROAD) flow/route.tcl
 
-$(BUILD)/final/stamp: $(BUILD)/route/stamp FORCE
+$(BUILD)/eco/stamp: $(BUILD)/route/stamp FORCE
+	@$(STAMP) $@ --log $(BUILD)/eco/eco.log \
+	    --inputs $< flow/eco.tcl $(SDC) $(SETUP) -- $(OPENROAD) flow/eco.tcl
+
+$(BUILD)/final/stamp: $(BUILD)/eco/stamp FORCE
 	@$(STAMP) $@ --log $(BUILD)/final/final.log \
 	    --inputs $< flow/finish.tcl $(SDC) $(SETUP) -- $(OPENROAD) flow/finish.tcl
 
@@ -90,6 +95,26 @@ pictures: final
 
 early: place
 	signoff run signoff/tarifa_sm.toml --early $(BUILD)/place/tarifa_sm.odb --out $(BUILD)/signoff-early
+
+# The whole sign-off of the level, then the project's own checks
+# Every check runs even when an earlier one fails, and the target fails if any did. SIGNOFF_JOBS sets the
+# cores that the sign-off command uses.
+SIGNOFF_JOBS ?= 8
+signoff: gds
+	@status=0; \
+	signoff run signoff/tarifa_sm.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	if [ $$status -ne 0 ]; then echo "make signoff: a check failed"; fi; \
+	exit $$status
+
+own-checks: check-floorplan check-clock fourstate bist-fault-final scan-shift-final
+
+# BIST fault detection and scan shift on the final netlist
+bist-fault-final: final
+	python3 scripts/run_bist_fault.py NETLIST=$(BUILD)/final/tarifa_sm.v --build build/checks/bist_fault/final
+
+scan-shift-final: final
+	python3 scripts/run_scan_shift.py $(BUILD)/final/tarifa_sm.v
 
 clean-flow:
 	rm -rf $(BUILD)

@@ -107,7 +107,7 @@ foreach net [concat [tree_nets clk 1] [tree_nets ctrl_clk 1]] {
         }
         set name [$net getName]_split_$first
         set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $cts(buffers) end]] $name]
-        set branch [odb::dbNet_create $block $name]
+        set branch [odb::dbNet_create $block ${name}_net]
         $branch setSigType CLOCK
         [$buffer findITerm A] connect $net
         [$buffer findITerm X] connect $branch
@@ -186,6 +186,12 @@ foreach inst $macro_insts {
         incr moved
     }
     foreach pin {A_CLK A_BIST_CLK} { [$inst findITerm $pin] connect $best }
+
+    # Drive the macro leaf hard
+    # The two macro clock pins load the leaf more than registers do, and its edge at the collar registers came
+    # out over the clock slew limit at the typical corner in the first routed probe.
+    set driver [driver_inst $best]
+    if {[is_tree_buffer $driver]} { $driver swapMaster [[ord::get_db] findMaster $cts(trim_strong)] }
     puts [format "%s on %s with %d collar registers, %d sinks moved, driver %.0f um from A_CLK" $name [$best getName] \
         $best_count $moved [expr {[distance [[driver_inst $best] findITerm X] $pin_x $pin_y] / double($dbu)}]]
 }
@@ -215,7 +221,7 @@ foreach net [tree_nets clk 1] {
     }
     set name [$net getName]_registers
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $cts(buffers) 0]] $name]
-    set branch [odb::dbNet_create $block $name]
+    set branch [odb::dbNet_create $block ${name}_net]
     $branch setSigType CLOCK
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $branch
@@ -297,7 +303,7 @@ proc trim_leaves {round} {
             set parent [$input getNet]
             set name [$net getName]_trim_${round}_$index
             set buffer [odb::dbInst_create $block $trim $name]
-            set branch [odb::dbNet_create $block $name]
+            set branch [odb::dbNet_create $block ${name}_net]
             $branch setSigType CLOCK
             $input disconnect
             $input connect $branch
@@ -392,10 +398,10 @@ foreach net [concat [tree_nets clk 0] [tree_nets ctrl_clk 0]] {
     if {[drives_registers $net]} continue
     set box [$net getTermBBox]
     if {[$box dx] + [$box dy] < $route(trunk_length) * $dbu} continue
-    assign_ndr -ndr clock_trunk -net [$net getName]
+    if {$route(trunk_ndr)} { assign_ndr -ndr clock_trunk -net [$net getName] }
     incr trunk_nets
 }
-puts "Clock trunk rule on $trunk_nets nets"
+puts "Clock trunk: $trunk_nets nets, rule [expr {$route(trunk_ndr) ? "applied" : "not applied"}]"
 global_connect
 save_stage cts
 

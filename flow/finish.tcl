@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 set ::clock_tree_built 1
-load_stage route
+load_stage eco
 set out [file dirname [stage_path final]]
 
 # Write the database, DEF and netlist

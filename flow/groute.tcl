@@ -10,6 +10,15 @@ set out [file dirname [stage_path groute]]
 set max_utilization [expr {100 * $cts(max_utilization)}]
 set congestion [file join $out congestion.rpt]
 
+# Take the trunk rule off when it is turned off
+# With the rule, the router's congestion fallback repeated its whole round of iterations each time it lifted
+# the rule from one net in the crowded centre gap.
+if {!$route(trunk_ndr)} {
+    foreach net [$block getNets] {
+        if {[$net getNonDefaultRule] ne "NULL"} { $net setNonDefaultRule NULL }
+    }
+}
+
 # Route globally
 file delete $congestion
 global_route -congestion_report_file $congestion -congestion_iterations $route(congestion_iterations) \
@@ -61,9 +70,10 @@ global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
 report_slack "Routed design repair"
 
-# Repair setup and hold on routed wires
+# Repair setup on routed wires
+# Hold is repaired after detailed routing, on extracted wires: on global-route wires its repair had not ended
+# after 13 minutes at this size.
 repair_timing -setup -setup_margin $cts(setup_margin) -max_utilization $max_utilization
-repair_timing -hold -hold_margin $cts(hold_margin) -max_utilization $max_utilization -max_buffer_percent 10
 global_route -start_incremental
 join_groups
 detailed_placement

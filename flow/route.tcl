@@ -6,10 +6,11 @@ load_stage groute
 set out [file dirname [stage_path route]]
 if {![grt::have_routes]} { error "The global-route database holds no routes" }
 
-# Route signals on Metal1 to Metal5
-# TopMetal1 carries only the supply straps and tap pads, so the router stops at Metal5.
-set arguments [list -bottom_routing_layer Metal1 -top_routing_layer $route(max_layer) \
-    -droute_end_iter $route(detail_iterations) -output_drc [file join $out drc.rpt] -drc_report_iter_step 10 -verbose 1]
+# Route signals up to Metal5
+# The routing layers set with the wire model stop at Metal5, because TopMetal1 carries only the supply straps
+# and tap pads. Pins on Metal1 are reached from above.
+set arguments [list -droute_end_iter $route(detail_iterations) -output_drc [file join $out drc.rpt] \
+    -drc_report_iter_step 10 -verbose 1]
 detailed_route {*}$arguments
 step_done "detailed route"
 

@@ -47,6 +47,8 @@ foreach net [$block getNets] {{
 if {{$routed}} {{
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file {rcx}
+    write_spef {spef}
+    read_spef {spef}
     puts "PARASITICS extracted"
 }} else {{
     estimate_parasitics -placement
@@ -95,7 +97,7 @@ puts "DONE"
 """
 
 
-def corner_script(corner, odb, sdc):
+def corner_script(corner, odb, sdc, spef):
     cell_lib, macro_suffix = CORNERS[corner]
     libs = [KIT / "sg13g2_stdcell" / "lib" / f"{cell_lib}.lib"]
     libs += [KIT / "sg13g2_sram" / "lib" / f"{name}_{macro_suffix}.lib" for name in MACROS]
@@ -104,14 +106,14 @@ def corner_script(corner, odb, sdc):
         cell_lef=KIT / "sg13g2_stdcell" / "lef" / "sg13g2_stdcell.lef",
         macro_lefs=" ".join(str(KIT / "sg13g2_sram" / "lef" / f"{name}.lef") for name in MACROS),
         libs=" ".join(str(path) for path in libs),
-        odb=odb, sdc=sdc, rcx=RCX_RULES, clocks=" ".join(CLOCKS), setup=ROOT / "flow" / "setup.tcl")
+        odb=odb, sdc=sdc, rcx=RCX_RULES, clocks=" ".join(CLOCKS), setup=ROOT / "flow" / "setup.tcl", spef=spef)
 
 
 def measure(corner, odb, sdc, timeout):
     """Run one corner and return its parsed figures, or an error text."""
     with tempfile.TemporaryDirectory() as folder:
         script = pathlib.Path(folder) / f"clock_{corner}.tcl"
-        script.write_text(corner_script(corner, odb, sdc))
+        script.write_text(corner_script(corner, odb, sdc, pathlib.Path(folder) / f"clock_{corner}.spef"))
         try:
             result = subprocess.run(["openroad", "-exit", "-no_splash", str(script)], cwd=ROOT,
                                     capture_output=True, text=True, timeout=timeout)
