@@ -99,10 +99,12 @@ early: place
 # The whole sign-off of the level, then the project's own checks
 # Every check runs even when an earlier one fails, and the target fails if any did. SIGNOFF_JOBS sets the
 # cores that the sign-off command uses.
+# SIGNOFF_FLAGS passes more options, such as --record.
 SIGNOFF_JOBS ?= 8
+SIGNOFF_FLAGS ?=
 signoff: gds
 	@status=0; \
-	signoff run signoff/tarifa_sm.toml -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/tarifa_sm.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: a check failed"; fi; \
 	exit $$status

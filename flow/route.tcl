@@ -4,7 +4,20 @@ source [file join [file dirname [info script]] setup.tcl]
 set ::clock_tree_built 1
 load_stage groute
 set out [file dirname [stage_path route]]
-if {![grt::have_routes]} { error "The global-route database holds no routes" }
+# The global routes travel in the database as route guides
+set guided 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[llength [$net getGuides]]} { incr guided }
+}
+if {!$guided} { error "The global-route database holds no route guides" }
+puts "$guided nets have route guides"
+
+# Route globally again, free of overflow
+# The router takes no guides that overflow. After the repairs of the global-route stage, its incremental
+# routes left two tiles over capacity at the corner of the centre gap, so the whole design is routed globally
+# once more, with more rounds against congestion and none allowed.
+global_route -congestion_iterations [expr {3 * $route(congestion_iterations)}] -verbose
+step_done "global route"
 
 # Route signals up to Metal5
 # The routing layers set with the wire model stop at Metal5, because TopMetal1 carries only the supply straps

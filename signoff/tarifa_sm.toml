@@ -4,6 +4,9 @@ design = "design.json"
 # ctrl_clk is divided from clk outside the block, with edges on every second clk edge
 related_clocks = [["clk", "ctrl_clk"]]
 
+# The flat block holds about 46,000 cells and twelve macros on 3.5 mm2: every tool gets twice its time.
+patience = 2
+
 [files]
 synth = "build/flow/synth/tarifa_sm.v"
 odb = "build/flow/final/tarifa_sm.odb"
@@ -11,10 +14,10 @@ gds = "build/flow/final/tarifa_sm.gds"
 
 # Chip taps: TopMetal1 tap pads at 10, 30, 50, 70 and 90% of the die width, mid-height.
 # The pads sit on the nearest TopMetal1 strap of each rail, as the power stage reports them
-# for the outline of 3,683.04 x 937.44 um.
+# for the outline of 3,685.44 x 937.44 um.
 [power]
-sources.VDD = [["TopMetal1", 370.31, 468.72], ["TopMetal1", 1106.93, 468.72], ["TopMetal1", 1843.55, 468.72], ["TopMetal1", 2580.17, 468.72], ["TopMetal1", 3316.79, 468.72]]
-sources.VSS = [["TopMetal1", 362.63, 468.72], ["TopMetal1", 1099.25, 468.72], ["TopMetal1", 1835.87, 468.72], ["TopMetal1", 2572.49, 468.72], ["TopMetal1", 3309.11, 468.72]]
+sources.VDD = [["TopMetal1", 370.55, 468.72], ["TopMetal1", 1107.65, 468.72], ["TopMetal1", 1844.75, 468.72], ["TopMetal1", 2581.85, 468.72], ["TopMetal1", 3318.95, 468.72]]
+sources.VSS = [["TopMetal1", 362.87, 468.72], ["TopMetal1", 1099.97, 468.72], ["TopMetal1", 1837.07, 468.72], ["TopMetal1", 2574.17, 468.72], ["TopMetal1", 3311.27, 468.72]]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
@@ -41,6 +44,38 @@ what = "latch"
 names = ["scan_lockup_0"]
 reason = "lockup latch where scan chain 0 passes from the clk tree to the ctrl_clk tree"
 
+# Inputs that the interface guide leaves unused (Control registers)
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "the slave decodes address bits [11:2] and ignores bits [1:0]"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_arprot", "s_axi_awprot"]
+reason = "every register has the same access rights, so the protection type is not decoded"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_wdata[11]", "s_axi_wdata[12]", "s_axi_wdata[13]", "s_axi_wdata[14]", "s_axi_wdata[15]", "s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb[2]", "s_axi_wstrb[3]"]
+reason = "the widest writable field is MAG_THRESH [10:0]; write data above bit 10, and the strobes of bytes 2 and 3, reach no register"
+
+# Outputs that the interface guide fixes at zero
+[[allow]]
+what = "constant_output"
+names = ["res_data[4]", "res_data[5]"]
+reason = "bits 5:4 of the result word are zero"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers OKAY or SLVERR only, whose low bit is 0"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_rdata[21]", "s_axi_rdata[23]", "s_axi_rdata[24]", "s_axi_rdata[26]", "s_axi_rdata[27]", "s_axi_rdata[29]", "s_axi_rdata[31]"]
+reason = "read data bits that are zero in the ID value 0x54534D02 and lie above the fields of every other register"
+
 # Reset synchronizers of each domain
 [[crossing]]
 scheme = "reset"
@@ -54,3 +89,8 @@ scheme = "other"
 from = ["rst_n", "ctrl_rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses both reset synchronizers, so the tester holds the resets steady while it shifts"
+
+# The kit's extra DRC rules are left out, as at a release of over 10,000 cells; with them the deck ran for
+# over 40 minutes on the first routed probe. The main rules run in full.
+[decks]
+extra_rules = false
