@@ -68,8 +68,10 @@ $(BUILD)/eco/stamp: $(BUILD)/route/stamp FORCE
 	@$(STAMP) $@ --log $(BUILD)/eco/eco.log \
 	    --inputs $< flow/eco.tcl $(SDC) $(SETUP) -- $(OPENROAD) flow/eco.tcl
 
-$(BUILD)/final/stamp: $(BUILD)/eco/stamp FORCE
-	@$(STAMP) $@ --log $(BUILD)/final/final.log \
+# The final database comes from the routed stage, or from the ECO stage with FINAL_FROM=eco
+FINAL_FROM ?= route
+$(BUILD)/final/stamp: $(BUILD)/$(FINAL_FROM)/stamp FORCE
+	@FINAL_FROM=$(FINAL_FROM) $(STAMP) $@ --log $(BUILD)/final/final.log --value $(FINAL_FROM) \
 	    --inputs $< flow/finish.tcl $(SDC) $(SETUP) -- $(OPENROAD) flow/finish.tcl
 
 $(BUILD)/gds/stamp: $(BUILD)/final/stamp FORCE

@@ -19,6 +19,14 @@ if {!$route(trunk_ndr)} {
     }
 }
 
+# Buffer the ports
+# Each port that switches gets a buffer of its own between it and the logic, so that the block's edge sees one
+# known cell. The clock ports, and the test inputs that the modes fix, are left alone.
+buffer_ports -inputs -outputs -max_utilization $max_utilization -buffer_cell sg13g2_buf_2
+join_groups
+detailed_placement
+step_done "port buffers"
+
 # Route globally
 file delete $congestion
 global_route -congestion_report_file $congestion -congestion_iterations $route(congestion_iterations) \
@@ -70,10 +78,12 @@ global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
 report_slack "Routed design repair"
 
-# Repair setup on routed wires
-# Hold is repaired after detailed routing, on extracted wires: on global-route wires its repair had not ended
-# after 13 minutes at this size.
+# Repair setup and hold on routed wires
+# With the scoring array held in the centre gap, global-route wires left hold misses at a few endpoints only
+# (3 ns in all at the fast corner), so their repair is quick here; the first probe's 1,600 had not been repaired
+# after 13 minutes.
 repair_timing -setup -setup_margin $cts(setup_margin) -max_utilization $max_utilization
+repair_timing -hold -hold_margin $cts(hold_margin) -max_utilization $max_utilization -max_buffer_percent 10
 global_route -start_incremental
 join_groups
 detailed_placement

@@ -29,8 +29,13 @@ step_done "detailed route"
 
 # Repair antennas the router left
 set round 0
+unset_dont_use $route(diode)
 while {[check_antennas] && $round < $route(antenna_rounds)} {
+    # Diodes need free sites, so the fill comes out first and goes back after
+    remove_fillers
     repair_antennas $route(diode) -ratio_margin $route(antenna_margin)
+    filler_placement $route(fill)
+    global_connect
     detailed_route {*}$arguments
     incr round
 }

@@ -90,7 +90,8 @@ from = ["rst_n", "ctrl_rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses both reset synchronizers, so the tester holds the resets steady while it shifts"
 
-# The kit's extra DRC rules are left out, as at a release of over 10,000 cells; with them the deck ran for
-# over 40 minutes on the first routed probe. The main rules run in full.
+# The kit's extra DRC rules are left out, as at a release of over 10,000 cells. On the first routed probe the
+# drc check took 6,876 s with them, one of the extra scripts alone 1 h 43 min, and the main and well rules
+# about 20 minutes; the extra rules found nothing there. The main rules run in full.
 [decks]
 extra_rules = false
