@@ -260,7 +260,7 @@ Every flop is a scan flop. Scan is stitched after placement into eight chains wh
 Floorplan and clocking
 ----------------------
 
-The outline is 4:1, east to west, between the image front end to the north and the fabric to the south. The die area is (cell area + macro area) / 0.52, fixed at RTL freeze from the synthesized netlist with scan flops and the planned hold cells.
+The outline is 4:1, east to west, between the image front end to the north and the fabric to the south. The die area is (cell area + macro area) / 0.52, fixed at RTL freeze from the synthesized netlist with scan flops and the planned hold cells: 3,685.44 x 937.44 um (see Sizes and margins).
 
 ::
 
@@ -290,7 +290,12 @@ Sizes and margins
 
 Cell area. The planned storage alone is 7,000 to 9,000 scan flops of about 64 um2 each, so the cells take about 0.9 mm2, or 32 um2 for each of about 31,000 cells, before hold cells. The hold cells at the macro inputs come to about 1,500 delay cells after the shared BIST data nets, and they are counted in the area that sets the outline. The first floorplan is sized from the first synthesis.
 
-Outline. With 0.9 mm2 of cells and 939,521 um2 of macros at 52% utilization, the core is about 3.5 mm2, about 3,800 x 950 um at 4:1. The final figures come from the frozen netlist and stand in the run records.
+Outline. The outline is fixed from the frozen netlist (see RTL freeze). Its synthesized cells, with every flop counted as the scan flop that replaces it (8,841 flops), take 782,230 um2; the 1,500 planned hold cells (sg13g2_dlygate4sd3_1) add 24,494 um2 and the twelve macros 939,521 um2, 1,746,245 um2 in all. At 52% utilization the core needs 3,358,163 um2, which at 4:1 on the row grid is a core of 3,665.28 x 914.76 um with the margins, a die of 3,685.44 x 937.44 um, or 3.455 mm2.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen as of the RTL of commit 832e991, the last commit that changed a design file. The reports of the first full pass (structure, crossings, gatesim, coverage and mutants) called for no RTL change: the inputs and outputs that structure finds unread or constant are those the interface guide leaves unused or fixes at zero. The misses of that pass lie in the layout, and, for the rtl check, in the synthesized netlist's names of some registers (runs/2026-12-21-first-pass.rst); none calls for an RTL change. Any later RTL change needs a reason from a report, a review or a failing test, and is recorded with it.
 
 Timing at the ports. Pixel inputs and outputs have 2.9 ns of the 7.14 ns period outside the block, templates and results 3.6 ns, and the control port 6.4 ns of its 14.29 ns period. Each port is registered at its edge, so each budget leaves more than 2.5 ns inside the block for wire and one gate.
 

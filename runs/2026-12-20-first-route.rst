@@ -24,4 +24,4 @@ Diagnosis:
 
 Not run: the whole sign-off, DRC and LVS decks, power and IR drop.
 
-.. image:: routed.png
+.. image:: 2026-12-20-first-route.png

@@ -96,5 +96,25 @@ Each row is one run of the flow that decided something. Timing is at the slow co
      - 
      - 
      - 
+   * - First full pass, centre-gap region with the array's gates
+     - 568faed (RTL of 832e991)
+     - global route, repaired
+     - -0.143
+     - -0.280
+     - +0.023
+     - 0
+     - 
+     - 
+     - 
+   * - First full pass
+     - 568faed (RTL of 832e991)
+     - sign-off, extracted
+     - -0.501
+     - -6.917
+     - -0.075
+     - 0
+     - 0
+     - 987,418
+     - 46,682
 
-The records of the runs that decided something are the other files in this folder: the choice of ``LANES``, the scheduler loop and the first clock tree. The global route of the first clock tree was stopped during its hold repair, with setup still at -0.967 ns on the read path into ``u_rbank[7].u_bank.rd_data``.
+The records of the runs that decided something are the other files in this folder: the choice of ``LANES``, the scheduler loop, the first clock tree, the first routed probe and the first full pass. The global route of the first clock tree was stopped during its hold repair, with setup still at -0.967 ns on the read path into ``u_rbank[7].u_bank.rd_data``.

@@ -73,7 +73,7 @@ reason = "the slave answers OKAY or SLVERR only, whose low bit is 0"
 
 [[allow]]
 what = "constant_output"
-names = ["s_axi_rdata[21]", "s_axi_rdata[23]", "s_axi_rdata[24]", "s_axi_rdata[26]", "s_axi_rdata[27]", "s_axi_rdata[29]", "s_axi_rdata[31]"]
+names = ["s_axi_rdata[21]", "s_axi_rdata[23]", "s_axi_rdata[24]", "s_axi_rdata[25]", "s_axi_rdata[27]", "s_axi_rdata[29]", "s_axi_rdata[31]"]
 reason = "read data bits that are zero in the ID value 0x54534D02 and lie above the fields of every other register"
 
 # Reset synchronizers of each domain
