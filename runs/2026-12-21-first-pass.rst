@@ -143,7 +143,7 @@ After the whole run
 
 The whole run had no pending list, so its verdict was SIGNOFF FAIL. Each failure then became a row of signoff/pending with its figure and cause, and the structure list was corrected. ``signoff run signoff/tarifa_sm.toml -j 11 --only structure,antenna,slack,clocks,electrical`` on the same build then gave structure PASS (7 of 7) and antenna, clocks, electrical and slack OPEN, each failing item matched by its row (verdict SIGNOFF PARTIAL, as for any --only run). The rtl check, which took 1,216 s, was not run again; its row stands on the whole run's figures. runs/signoff.csv is written by ``signoff run --record`` and holds the whole run's figures.
 
-The flow's ECO stage (``flow/eco.tcl``: repair on extracted wires, a new route and antenna rounds, then ``make final FINAL_FROM=eco``) was not run in this pass; it is the next step for the setup, hold, slew, capacitance and antenna misses.
+The flow's ECO stage (``flow/eco.tcl``: repair on extracted wires, a new route and antenna rounds, then ``make final FINAL_FROM=eco``) was not run in this pass. A probe of it afterwards made setup worse (runs/2026-12-21-eco-probe.rst), so an incremental ECO is the next step for the setup, hold, slew, capacitance and antenna misses.
 
 Own checks
 ----------

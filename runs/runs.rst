@@ -116,5 +116,15 @@ Each row is one run of the flow that decided something. Timing is at the slow co
      - 0
      - 987,418
      - 46,682
+   * - ECO stage probe after the first full pass
+     - 568faed (RTL of 832e991)
+     - sign-off --only, extracted
+     - -1.418
+     - -17.79
+     - -0.099
+     - 
+     - 
+     - 
+     - 
 
-The records of the runs that decided something are the other files in this folder: the choice of ``LANES``, the scheduler loop, the first clock tree, the first routed probe and the first full pass. The global route of the first clock tree was stopped during its hold repair, with setup still at -0.967 ns on the read path into ``u_rbank[7].u_bank.rd_data``.
+The records of the runs that decided something are the other files in this folder: the choice of ``LANES``, the scheduler loop, the first clock tree, the first routed probe, the first full pass and the ECO probe after it. The global route of the first clock tree was stopped during its hold repair, with setup still at -0.967 ns on the read path into ``u_rbank[7].u_bank.rd_data``.

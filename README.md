@@ -43,7 +43,7 @@ Closed:
 
 Open (each failure is a row of signoff/pending with its figure and cause):
 
-- Setup misses by 0.501 ns at the slow corner on 31 endpoints, hold by up to 75 ps on up to 13 endpoints a corner, at SRAM inputs and one scan path, SRAM pin slew and capacitance, clock pin slew at the typical corner on 6 pins, and 23 antenna nets. The design has not yet been repaired on extracted wires: the ECO stage (`make final FINAL_FROM=eco`) exists but was not part of this pass.
+- Setup misses by 0.501 ns at the slow corner on 31 endpoints, hold by up to 75 ps on up to 13 endpoints a corner, at SRAM inputs and one scan path, SRAM pin slew and capacitance, clock pin slew at the typical corner on 6 pins, and 23 antenna nets. The design has not yet been repaired on extracted wires: the ECO stage (`make final FINAL_FROM=eco`) was not part of the pass, and a probe of it afterwards made setup worse (-1.418 ns), since it routes the whole design again (runs/2026-12-21-eco-probe.rst); an incremental ECO is the next step.
 - `clk` skew over all sinks is 0.777 ns at the slow corner against 0.6 ns (`make check-clock`): the SRAM clock pins arrive last.
 - The rtl check does not show the final netlist equal to the RTL: synthesis names some unpacked arrays with one flat index, so 883 RTL registers find no partner.
 - In the whole run, structure failed on a wrong bit in the list of constant read-data outputs (26 for 25); the list was corrected and `signoff run --only structure` then passed (runs/2026-12-21-first-pass.rst).
