@@ -123,3 +123,10 @@ max = 4112
 [[goal]]
 figure = "macro_area_um2"
 min = 939000
+
+# Outline fixed at RTL freeze: 52% utilization of the frozen netlist with
+# scan flops and planned hold cells, 4:1, die 3,685.44 x 937.44 um. That
+# die area is the ceiling.
+[[goal]]
+figure = "die_area_um2"
+max = 3455000
