@@ -30,6 +30,13 @@ read_slang --top $design -G LANES=$synth(lanes) --keep-hierarchy {*}$blackboxes 
 hierarchy -check -top $design
 setattr -unset init
 
+# Map arrays to registers before any optimization
+# Later, merged words of an array take one flat index (abs_x[0][11] for abs_x[1][1]), and the registers then
+# no longer carry their RTL names.
+yosys proc
+memory_collect
+memory_map
+
 # Generic synthesis, one module at a time
 synth -top $design -run :fine
 chformal -remove
