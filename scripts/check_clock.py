@@ -70,9 +70,12 @@ proc walk {{port}} {{
         set loads 0
         foreach iterm [$net getITerms] {{
             if {{![$iterm isInputSignal]}} continue
-            incr loads
             set inst [$iterm getInst]
             set master [[$inst getMaster] getName]
+
+            # Skip antenna diodes, which load the net but clock nothing
+            if {{$master eq "sg13g2_antennanp"}} continue
+            incr loads
             if {{[regexp {{^sg13g2_(buf_\d+|inv_\d+|dlygate4sd\d_1)$}} $master]}} {{
                 incr buffers
                 foreach out [$inst getITerms] {{
