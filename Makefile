@@ -126,3 +126,4 @@ clean-flow:
 FORCE:
 
 -include flow/ci.mk
+-include flow/assert.mk

@@ -41,7 +41,8 @@
       "+test=axi +ctrl_skew_ps=0",
       "+test=mbist +ctrl_skew_ps=450",
       "+test=framing +ctrl_skew_ps=200",
-      "+test=windows +ctrl_skew_ps=0"
+      "+test=windows +ctrl_skew_ps=0",
+      "+test=test_reset +ctrl_skew_ps=350"
     ]
   },
   "spec": "doc/specification.rst",

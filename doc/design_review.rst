@@ -1,7 +1,7 @@
 Tarifa-SM design review
 =======================
 
-The plan was reviewed by reading, before any design work, for faults in ordinary operation, at limits and mode changes, and against the budgets. A second reading of the plan and the requirements found four more cases (R2-1 to R2-4). Each row gives the failing case, its severity, the fix, and the test or run that covers it. A cover marked "planned" has not been run yet.
+The plan was reviewed by reading, before any design work, for faults in ordinary operation, at limits and mode changes, and against the budgets. A second reading of the plan and the requirements found four more cases (R2-1 to R2-4). Each row gives the failing case, its severity, the fix, and the test or run that covers it. Bench runs are named by their plusargs in design.json. They run in the sign-off's bench check, and with the RTL assertions compiled in under ``make assertions``. Model tests run under ``make test-model``. Where a cover does not pass yet, the row says so and names the row of the sign-off's pending list that tracks it. Figures quoted from a full sign-off run come from the run record "First full pass: routed design and the whole sign-off".
 
 .. list-table::
    :header-rows: 1
@@ -16,84 +16,84 @@ The plan was reviewed by reading, before any design work, for faults in ordinary
      - serious
      - A rotation with 9 points of orientation 0 and 7 of orientation 7 leaves one point of bank 0 while the other banks refill from the next rotation. One issue cycle then mixes two passes under one tag, and both scores are wrong. A rectangle template does the same in every pass.
      - A bank issues only entries of the oldest pass that still has entries pending, so an issue cycle carries one tag.
-     - Bench run ``+test=dr1`` (9/7, rectangle and one-orientation templates against the model); ``+test=virus`` keeps score_cycles within 4,112.
+     - Bench run ``+test=dr1`` scores the 9/7 (``dr1_97``), rectangle (``dr1_rect``) and one-orientation (``dr1_oneori``) sets against the model. ``+test=virus`` holds SCORE_CYCLES of the distinct-bank sets within 16 cycles of 4,096, and the sign-off goal ``bench_score_cycles`` holds that figure (4,106) to at most 4,112. ``make assertions`` runs the scheduler's assertions that a pass's last group never goes in before the pass ahead of it closes.
    * - DR-2
      - serious
      - A reset that falls mid-cycle clears registers at a time unrelated to their clock, so core flops on the synchronous crossing see half a command, and ``res_valid`` and ``res_data`` clear at different times inside the fabric's window.
      - Each reset is asserted and released through a two-flop synchronizer of its own domain, bypassed in ``test_mode``.
-     - Bench runs ``+test=reset_core`` and ``+test=reset_ctrl`` at several offsets in the cycle, with an access in the first cycle after the reset; sign-off crossings (planned).
+     - Bench runs ``+test=reset_core`` (``rst_n`` falling 1.0, 3.3 and 6.0 ns after a ``clk`` edge) and ``+test=reset_ctrl`` (``ctrl_rst_n`` falling 1.0, 5.5 and 11.0 ns after a ``ctrl_clk`` edge), each with an AXI access in the first cycle after the reset. The sign-off check ``crossings`` finds both pins on the reset scheme. Bench run ``+test=test_reset`` asserts each reset alone and both with ``test_mode`` at 1 and checks that the domain is reset before its next clock edge while the other carries on. It was seen to fail on RTL copies with either bypass removed.
    * - DR-3
      - serious
      - A core reset after 500 of 1,024 beats makes beat 500 pixel (0, 0) of every later window. Template sets and result words lose their alignment the same way.
      - First and last flags on both input streams, and each result word carries its rank, a last flag and the window number (see R2-1).
-     - Bench run ``+test=reset_core``: reset mid-window and mid-set, then the next window and set are scored right.
+     - Bench run ``+test=reset_core``: core resets after 500 pixel beats, 200 beats into a set, and with both streams cut. In the last two, the rest of each cut stream is then offered and must be dropped. The next window and set are scored against the model each time.
    * - DR-4
      - serious
      - BIST started during scoring raises A_BIST_EN while A_MEN is 1, March data reaches the accumulators, and a template set loaded meanwhile is marked loaded with March data.
      - A BIST start is refused unless the core is idle, the ports are closed during BIST, the enables are low one cycle each side of an A_BIST_EN change (assertion in the SRAM wrapper), and BIST leaves the sets and the map empty (see R2-4).
-     - Bench run ``+test=mbist``; the wrapper assertion in the unit benches; the BIST run on the final netlist (planned).
+     - Bench run ``+test=mbist``: BIST starts during a map build, during scoring, with results waiting and during a template load are refused with SLVERR, the ports stay closed during BIST, and afterwards no set is ready. ``make assertions`` runs the wrapper's one-cycle assertions over every bench run, and they see each A_BIST_EN change of ``+test=mbist`` and ``+test=reset_ctrl``. On the final netlist the sign-off check ``gatesim`` runs ``+test=mbist``, and ``make bist-fault-final`` runs BIST with faulty macro models.
    * - DR-5
      - serious
      - ``ctrl_clk`` reaches its pin 0.1 to 0.45 ns after ``clk``, so a core status flop that feeds a control register misses hold at the chip although the block passes alone.
      - The SDC gives ``ctrl_clk`` a source latency of 0 to 0.5 ns, and the integration notes state the tolerance.
-     - Sign-off timing in ``func`` at the slow and fast corners (planned).
+     - Sign-off check ``slack`` in ``func`` at the slow and fast corners, with the SDC's ``ctrl_clk`` source latency of 0 to 0.5 ns, and the ``sdc`` check. Every path between ``clk`` and ``ctrl_clk`` met setup and hold, the closest being hold from ``u_seq.score_cycles[9]`` to ``u_ctrl.s_axi_rdata[9]`` at +0.044 ns (fast). The check stays open for other paths (``tarifa_sm:slack:setup/func/slow_1p08V_125C`` and ``tarifa_sm:slack:hold/*``). The bench runs ``ctrl_clk`` 0 to 500 ps late (``+ctrl_skew_ps``).
    * - DR-6
      - serious
      - Clocking the SRAMs 0.3 to 0.4 ns early, on top of the register spread, gives 0.7 ns of skew over all sinks.
      - No planned SRAM clock offset; A_CLK and A_BIST_CLK on the leaf of the macro's own registers; input hold closed with delay cells.
-     - The skew and insertion script over all sinks at every corner (planned); sign-off hold at slow and fast (planned).
+     - ``make check-clock`` measures skew and insertion over all sinks, SRAM clock pins included, at every corner, and the sign-off check ``slack`` gives hold at slow and fast. Both are open. The ``clk`` skew was 0.777 ns at the slow corner against 0.6 ns, with the SRAM clock pins arriving last (``own:clock_skew``), and hold missed at SRAM address and data pins (``tarifa_sm:slack:hold/*``).
    * - DR-7
      - serious
      - With the spine at mid-height the south band holds the result unit, scheduler, control, BIST and eight collars, 75 to 100% full, and is also the channel.
      - The result unit sits in the centre gap with the accumulators and keeps only three candidate rows, and the spine height is set from the unit areas of the first synthesis.
-     - Per-band density in the floorplan check script; global-route overflow at the band between spine and template row (planned).
+     - ``make check-floorplan`` holds each band's density to 85% and the north and south bands within 1.35 times of each other. The global-route stage prints the overflowing tiles in the south band (0), but no check fails on them.
    * - DR-8
      - minor
      - Hold on A_DIN and A_BIST_DIN is 1.08 ns at slow, not 0.85 ns, and about 2,750 delay cells are missing from the area that fixes the outline.
      - The hold budget uses the DIN figures, BIST write data is shared per macro and delayed once, and about 1,500 hold cells are counted in the outline.
-     - Hold at slow after the clock tree, and the cell count at RTL freeze (planned).
+     - Sign-off check ``slack`` for hold at the slow corner, open: one A_DIN pin of ``u_rbank[4]`` missed by 4 ps (``tarifa_sm:slack:hold/*``). The cell count at RTL freeze is derived in the specification (Sizes and margins) and held by the sign-off goal ``die_area_um2``. The flow added 2,317 hold buffers at the clock tree and 276 at global route, more than the 1,500 counted, and no check compares the two.
    * - DR-9
      - minor
      - The cells take about 0.9 mm2, not 0.77, so a first floorplan of 3,630 x 905 um would sit near 58%.
      - The first floorplan is sized from the first synthesis at about 32 um2 a cell.
-     - Area report of the first synthesis and the floorplan check script.
+     - The first-synthesis record ("First synthesis and the choice of LANES"), the sign-off check ``size`` on the synthesized netlist, and ``make check-floorplan``, which holds utilization to 52% within 4 points.
    * - DR-10
      - minor
      - In shift, ``test_se`` opens every clock gate, so the macros are clocked while scan flops toggle A_MEN, A_WEN and A_BIST_EN at random.
      - While ``test_se`` is 1 the wrappers hold A_MEN, A_BIST_MEN and A_BIST_EN low.
-     - The scan shift simulation on the final netlist (planned).
+     - ``make scan-shift-final`` shifts the final netlist with every macro's A_MEN, A_BIST_MEN and A_BIST_EN watched, and fails if one is high while ``test_se`` is 1.
    * - DR-11
      - minor
      - ``ctrl_rst_n`` falls while BVALID is 1, and the master waits for ever for a response that the slave has forgotten.
      - ``ctrl_rst_n`` is the AXI bus reset, asserted together with the master's reset.
-     - Bench run ``+test=reset_ctrl`` resets its AXI master with ``ctrl_rst_n``.
+     - Bench run ``+test=reset_ctrl``: ``ctrl_rst_n`` falls while a write response and later a read response wait, the bench's AXI master drops the transfer on ``ctrl_rst_n``, and the first access after the reset completes.
    * - DR-12
      - minor
      - Eight lanes on the 32-bit pixel port would leave four Sobel cores idle without halving the map build.
      - ``LANES`` is 2 or 4.
-     - The bench fails unless ``FIGURE lanes`` is 2 or 4.
+     - Every bench run reads ID at start-up and fails unless LANES is 2 or 4. ``+test=virus`` prints ``FIGURE lanes``, which the sign-off goal ``map_cycles_at_4_lanes`` uses.
    * - R2-1
      - serious
      - After a core reset with both streams idle, the plan's rule (drop up to and including the next last flag) discards the first complete template set and window whole, and a host waiting for that window's results waits for ever. A last flag cannot tell the tail of a cut stream from a new one.
      - ``pix_first`` and ``tpl_first`` mark the first beat. Beats outside a window or set are dropped, and a beat with the first flag always starts one.
-     - Bench runs ``+test=reset_core`` (the first window and set after a reset are kept) and ``+test=framing``.
+     - Bench run ``+test=reset_core`` keeps and scores the first complete window and set after each core reset. ``+test=framing`` sends beats before any first flag, early and missing last flags, and a first flag in mid-window and mid-set.
    * - R2-2
      - serious
      - With one BIST data net per macro, March C- writes only all-zero and all-one words, so a short between the bit lines of two neighbouring bits of a word is never seen.
      - Two BIST data nets per macro, for even and odd bits, and a second March C- pass with odd bits inverted.
-     - The BIST fault-injection simulation (``make bist-fault``) with a short between bits 7 and 8 of one template macro: found only in the second background, on RTL and on the synthesized netlist.
+     - ``make bist-fault`` on the RTL and ``make bist-fault-final`` on the final netlist, with a short between bits 7 and 8 of ``u_tstore.u_tmem[2]`` (as an AND and as an OR): BIST flags it only in the second background.
    * - R2-3
      - serious
      - A window with no candidate above the score threshold sends no word, so no last flag appears, the fabric waits, and later results are attributed to the wrong window.
      - Such a window sends one word with the none flag and the last flag set, and every word carries the window number.
-     - The ``nopeak`` case against the model in the bench runs ``+test=reset_core``, ``+test=reset_ctrl``, ``+test=axi``, ``+test=mbist`` and ``+test=framing``, and the flat windows of ``+test=windows``.
+     - Bench runs ``+test=reset_core`` and ``+test=framing`` score the ``nopeak`` case against the model. ``+test=windows`` scores eight flat windows, each giving one none word, with the window number wrapping from 15 to 0. The model tests ``test_none_word`` and ``test_nopeak_gives_one_none_word`` check the word.
    * - R2-4
      - serious
      - The control port accepts a BIST start on idle status while the template port still takes beats. Beats 0 and 1 are written and then overwritten by BIST, and the rest of the set completes a set that scores wrongly without any error.
      - The core decides. On the request it closes its input ports, then checks idle, including beats already taken, and answers. The write response waits for that answer.
-     - Bench run ``+test=mbist``: BIST starts swept against the first template beat are refused up to seven cycles before it and accepted at eight with no beat taken.
+     - Bench run ``+test=mbist`` sweeps the BIST start against the first template beat. It fails if a start is accepted after a beat was taken, or if none is accepted with the beat 15 cycles late. Starts up to seven cycles ahead of the beat are refused, and the start eight cycles ahead is accepted.
    * - IM-1
      - minor
      - Found in the scheduler's design. The plan says that a pass with uneven orientations takes as many cycles as its busiest bank. A window of 16 points cannot see a bank's later points when one orientation is bunched in the set: a rectangle traced edge by edge takes 41 cycles a pass, not 32, and sets from real shapes score 10 to 60% above the busiest-bank count.
      - None in the hardware: a window of all 64 points would not close the select-and-refill loop in one cycle. The specification (Scoring) states the lower and upper bounds, and the 4,096-cycle throughput for distinct banks is met.
-     - Bench runs ``+test=dr1``, ``+test=random`` and ``+test=stall`` check SCORE_CYCLES against the bounds and print each set's share of its busiest-bank count; the distinct-bank, 9/7 and one-orientation sets must reach it exactly.
+     - Bench runs ``+test=dr1``, ``+test=random`` and ``+test=stall`` hold SCORE_CYCLES between the busiest-bank count and 64 cycles a pass plus 16, and print each uneven set's share of that count. The distinct-bank, 9/7, one-orientation and scheduling sets must stay within 16 cycles of the count, there and in ``+test=windows``.

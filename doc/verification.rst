@@ -38,6 +38,8 @@ Testbench
      - First and last flags at the wrong place on both input ports, and the sticky error bits.
    * - ``+test=windows``
      - Seventeen windows back to back, the window number wrapping from 15 to 0, probe windows for the spread, and eight 9/7 sets with one busy bank each.
+   * - ``+test=test_reset``
+     - Resets with ``test_mode`` at 1: ``rst_n`` alone, ``ctrl_rst_n`` alone and both, each falling mid-cycle with a response held. The domain's ports must go to their reset values before its next clock edge (the bypassed synchronizer), the other domain must carry on, and a window, a set and a read started in the first cycle after the release must be kept. It then returns to ``test_mode`` 0 and loads a whole set.
 
 ``signoff run signoff/tarifa_sm.toml --only lock,design,bench,coverage,mutants`` runs the bench, measures line and branch coverage, and draws mutants. At commit cd5a553 all ten runs passed in 15.5 s, coverage passed, and 29 of 30 mutants over all modules and 20 of 20 in control logic were caught.
 
@@ -53,6 +55,8 @@ Own checks
      - What it checks
    * - ``make fourstate``
      - Icarus simulation of the RTL in four-state logic: no control output is unknown after reset. It was seen to fail with an input left undriven.
+   * - ``make assertions``
+     - Every bench run of the sign-off's list, built by Verilator with the RTL assertions compiled in (the SRAM wrappers' one-cycle rule, the scheduler and the template store, eight in all). Each run must end in ``BENCH PASS`` with no assertion failure, and counters beside each assertion must show that it was exercised. It runs in CI. It was seen to fail on a copy of the 256x48 wrapper with one assertion inverted (two runs failed at that line).
    * - ``make bist-fault``
      - BIST with a faulty macro model (a stuck bit in one bank, a short between bits 7 and 8 of one template macro): BIST flags exactly those macros, and the short only in the second background. It was seen to fail when told to expect another macro. ``NETLIST=path`` runs it on a netlist.
    * - ``make scan-shift``
@@ -65,4 +69,4 @@ Own checks
 Not covered
 -----------
 
-The assertions in the SRAM wrappers, the scheduler and the template store were exercised in the unit benches during design, but no committed run checks them: sign-off's bench builds without ``--assert``. The bench does not run ``LANES`` = 4, which the design is not built with.
+Sign-off's bench builds without ``--assert``, so the RTL assertions are checked by ``make assertions`` alone, on the RTL and with the kit's SRAM models, not on a netlist. The bench does not run ``LANES`` = 4, which the design is not built with. Resets with ``test_se`` at 1 are not simulated.

@@ -10,7 +10,7 @@ ci:
 	$(MAKE) -j2 ci-function ci-flow
 
 # Model, bench, coverage and mutants
-ci-function: test-model
+ci-function: test-model assertions
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
 
 test-model:

@@ -422,13 +422,22 @@ module tarifa_sm_tb;
   always @(posedge clk) clk_edge_ns = $realtime;
   always @(posedge ctrl_clk) ctrl_edge_ns = $realtime;
 
+  // Allow a change at the fall of a reset pin in test mode, because the pin then clears its domain at once
+  real core_fall_ns = -1.0;
+  real ctrl_fall_ns = -1.0;
+
+  always @(negedge rst_n) if (test_mode) core_fall_ns = $realtime;
+  always @(negedge ctrl_rst_n) if (test_mode) ctrl_fall_ns = $realtime;
+
   always @(pix_ready or tpl_ready or res_valid or res_data) begin
-    if ($realtime > 0.0 && $realtime != clk_edge_ns) fail("a stream output changed between clk edges");
+    if ($realtime > 0.0 && $realtime != clk_edge_ns && $realtime != core_fall_ns)
+      fail("a stream output changed between clk edges");
   end
 
   always @(s_axi_awready or s_axi_wready or s_axi_bvalid or s_axi_bresp or s_axi_arready or s_axi_rvalid or
            s_axi_rdata or s_axi_rresp) begin
-    if ($realtime > 0.0 && $realtime != ctrl_edge_ns) fail("an AXI output changed between ctrl_clk edges");
+    if ($realtime > 0.0 && $realtime != ctrl_edge_ns && $realtime != ctrl_fall_ns)
+      fail("an AXI output changed between ctrl_clk edges");
   end
 
   // Check the AXI outputs while the control reset lasts, and the held responses
@@ -2493,6 +2502,199 @@ module tarifa_sm_tb;
     wait_window_done(w, 20000);
   endtask
 
+  // Check the outputs that a core reset closes
+  task automatic expect_core_closed(input string what);
+    if (pix_ready || tpl_ready || res_valid)
+      fail($sformatf("%s: pix_ready %0d, tpl_ready %0d, res_valid %0d, expected all low", what, pix_ready, tpl_ready,
+                     res_valid));
+  endtask
+
+  // Check the AXI outputs that a control reset closes
+  task automatic expect_axi_closed(input string what);
+    if (s_axi_awready || s_axi_wready || s_axi_bvalid || s_axi_arready || s_axi_rvalid)
+      fail($sformatf("%s: awready %0d wready %0d bvalid %0d arready %0d rvalid %0d, expected all low", what,
+                     s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid));
+  endtask
+
+  // Resets in test mode, each alone and then both
+  // With the synchronizers bypassed, a reset pin drives its domain's asynchronous resets, so every effect is checked
+  // before the next edge of that domain's clock. No delay figure is given for test mode, nor when test_mode may change,
+  // so the run changes test_mode only with both resets released and the clocks running.
+  task automatic test_mode_resets();
+    int sent;
+    int fall_cycle;
+    int fall_ctrl_cycle;
+    int pixels_before;
+    int templates_before;
+    logic [31:0] value;
+    logic [1:0] resp;
+    bit aborted;
+    int ar_edge;
+    int ar_cycle;
+    int r_cycle;
+    int write_edge;
+
+    // move the thresholds off their reset values
+    write_expect(ADDR_MAG_THRESH, 32'h1A5, 4'hF, OKAY, "MAG_THRESH");
+    write_expect(ADDR_SCORE_THRESH, 32'h0C3, 4'hF, OKAY, "SCORE_THRESH");
+    mag_shadow = 11'h1A5;
+    score_shadow = 9'h0C3;
+
+    // enter test mode
+    @(negedge clk);
+    test_mode = 1'b1;
+    note("test_mode set, test_se low");
+    repeat (4) @(negedge ctrl_clk);
+    expect_status(32'h0000_377F, 32'h0, "STATUS after test_mode rose");
+
+    // start a window and a set so that the core holds state
+    fork
+      send_pixels(RAND0, 0, 63, 0, -1, sent);
+      send_template(RAND0, 0, 63, 0, -1, sent);
+    join
+    expect_status(32'h0000_377F, 32'h0000_0022, "a window and a set partly taken in test mode");
+
+    // core reset alone, with a write response held
+    note("rst_n alone in test mode, a write response waiting");
+    axi_b_delay = 20;
+    fork
+      write_expect(ADDR_SCORE_THRESH, 32'h0D7, 4'hF, OKAY, "SCORE_THRESH, its response held across the core reset");
+      begin
+        wait (s_axi_bvalid);
+        axi_b_delay = 0;
+        score_shadow = 9'h0D7;
+        core_reset_assert(1.5);
+        fall_cycle = cycle;
+        if (!tpl_ready) fail("tpl_ready is low ahead of the core reset, so its fall cannot be seen");
+        @(negedge clk);
+        if (cycle != fall_cycle) fail("the check after rst_n fell came after a clk edge");
+        expect_core_closed("before the first clk edge after rst_n fell in test mode");
+        @(negedge ctrl_clk);
+        if (!s_axi_bvalid) fail("the held write response was dropped by the core reset");
+        check_in_core_reset();
+        expect_status(32'h0000_377F, 32'h0000_0001, "STATUS during the core reset in test mode");
+        repeat (8) @(negedge clk);
+      end
+    join
+
+    // release, then a window, a set and a read in the first cycle
+    core_reset_release(3.0);
+    fork
+      begin
+        axi_read_full(ADDR_STATUS, 1'b1, value, resp, aborted, ar_edge, ar_cycle, r_cycle);
+        if (resp != OKAY) fail("STATUS read in the first cycle after the core reset in test mode");
+      end
+      send_pixels(RAND0, 0, 63, 0, -1, sent);
+      send_template(RAND0, 0, 63, 0, -1, sent);
+    join
+    expect_status(32'h0000_377F, 32'h0000_0022, "a window and a set started in the first cycle after the core reset");
+    read_expect(ADDR_MAG_THRESH, 32'h1A5, OKAY, "MAG_THRESH after the core reset in test mode");
+    read_expect(ADDR_SCORE_THRESH, 32'h0D7, OKAY, "SCORE_THRESH after the core reset in test mode");
+
+    // control reset alone, with a read response held and both streams running
+    note("ctrl_rst_n alone in test mode, a read response waiting");
+    axi_r_delay = 1000;
+    fork
+      axi_read_full(ADDR_MAG_THRESH, 1'b0, value, resp, aborted, ar_edge, ar_cycle, r_cycle);
+      send_pixels(RAND0, 64, 159, -1, -1, sent);
+      send_template(RAND0, 64, 159, -1, -1, sent);
+      begin
+        wait (s_axi_rvalid);
+        axi_r_delay = 0;
+        @(posedge ctrl_clk);
+        #(2.0);
+        ctrl_rst_n = 1'b0;
+        mag_shadow = 11'h080;
+        score_shadow = 9'h080;
+        fall_ctrl_cycle = ctrl_cycle;
+        pixels_before = pix_taken;
+        templates_before = tpl_taken;
+        note("ctrl_rst_n asserted 2.0 ns after a ctrl_clk edge");
+        @(negedge ctrl_clk);
+        if (ctrl_cycle != fall_ctrl_cycle) fail("the check after ctrl_rst_n fell came after a ctrl_clk edge");
+        expect_axi_closed("before the first ctrl_clk edge after ctrl_rst_n fell in test mode");
+        repeat (10) @(posedge ctrl_clk);
+        #(9.0);
+        ctrl_rst_n = 1'b1;
+        note("ctrl_rst_n released 9.0 ns after a ctrl_clk edge");
+        if (pix_taken == pixels_before || tpl_taken == templates_before)
+          fail($sformatf("the core took %0d pixel and %0d template beats during the control reset", pix_taken - pixels_before,
+                         tpl_taken - templates_before));
+        axi_read_full(ADDR_MAG_THRESH, 1'b1, value, resp, aborted, ar_edge, ar_cycle, r_cycle);
+        if (resp != OKAY || value != 32'h080)
+          fail($sformatf("MAG_THRESH in the first cycle after the control reset in test mode: %08h, response %0d", value,
+                         resp));
+      end
+    join
+    read_expect(ADDR_SCORE_THRESH, 32'h080, OKAY, "SCORE_THRESH after the control reset in test mode");
+    expect_status(32'h0000_377F, 32'h0000_0022, "the window and the set kept through the control reset");
+
+    // both resets at once, with a write response held
+    note("rst_n and ctrl_rst_n together in test mode, a write response waiting");
+    write_expect(ADDR_SCORE_THRESH, 32'h1E1, 4'hF, OKAY, "SCORE_THRESH");
+    score_shadow = 9'h1E1;
+    axi_b_delay = 1000;
+    fork
+      axi_write_full(ADDR_MAG_THRESH, 32'h3C3, 4'hF, 1'b0, resp, aborted, write_edge);
+      begin
+        wait (s_axi_bvalid);
+        axi_b_delay = 0;
+        @(posedge ctrl_clk);
+        #(2.0);
+        rst_n = 1'b0;
+        ctrl_rst_n = 1'b0;
+        mag_shadow = 11'h080;
+        score_shadow = 9'h080;
+        fall_cycle = cycle;
+        fall_ctrl_cycle = ctrl_cycle;
+        note("rst_n and ctrl_rst_n asserted 2.0 ns after a ctrl_clk edge");
+        @(negedge clk);
+        if (cycle != fall_cycle) fail("the check after rst_n fell came after a clk edge");
+        expect_core_closed("before the first clk edge after both resets fell in test mode");
+        @(negedge ctrl_clk);
+        if (ctrl_cycle != fall_ctrl_cycle) fail("the check after ctrl_rst_n fell came after a ctrl_clk edge");
+        expect_axi_closed("before the first ctrl_clk edge after both resets fell in test mode");
+        repeat (10) @(posedge ctrl_clk);
+        #(5.0);
+        rst_n = 1'b1;
+        ctrl_rst_n = 1'b1;
+        note("rst_n and ctrl_rst_n released 5.0 ns after a ctrl_clk edge");
+      end
+    join
+    axi_read_full(ADDR_STATUS, 1'b1, value, resp, aborted, ar_edge, ar_cycle, r_cycle);
+    if (resp != OKAY) fail("STATUS read in the first cycle after both resets in test mode");
+    repeat (4) @(negedge ctrl_clk);
+    expect_status(32'h000F_377F, 32'h0, "STATUS after both resets in test mode");
+    read_expect(ADDR_MAG_THRESH, 32'h080, OKAY, "MAG_THRESH after both resets in test mode");
+    read_expect(ADDR_SCORE_THRESH, 32'h080, OKAY, "SCORE_THRESH after both resets in test mode");
+
+    // leave test mode
+    repeat (4) @(negedge ctrl_clk);
+    @(negedge clk);
+    test_mode = 1'b0;
+    note("test_mode cleared");
+    repeat (4) @(negedge ctrl_clk);
+
+    // check that a core reset goes through its synchronizer again
+    note("rst_n with test_mode low");
+    core_reset_assert(1.5);
+    fall_cycle = cycle;
+    if (!tpl_ready) fail("tpl_ready is low ahead of the core reset, so its timing cannot be seen");
+    @(negedge clk);
+    if (cycle != fall_cycle) fail("the check after rst_n fell came after a clk edge");
+    if (!tpl_ready) fail("tpl_ready fell before a clk edge with test_mode low");
+    check_in_core_reset();
+    core_reset_release(2.0);
+
+    // load a whole set
+    note("normal operation after test mode");
+    write_thresholds(NOPEAK);
+    send_set(NOPEAK);
+    repeat (8) @(negedge clk);
+    expect_status(32'h000F_377F, 32'h0000_0040, "a set loaded after test mode");
+    read_expect(ADDR_MAG_THRESH, 32'(case_mag[NOPEAK]), OKAY, "MAG_THRESH after test mode");
+  endtask
+
   // ------------------------------------------------------------------
   // Run
   // ------------------------------------------------------------------
@@ -2512,6 +2714,7 @@ module tarifa_sm_tb;
       "mbist": limit_us = 800.0;
       "framing": limit_us = 500.0;
       "windows": limit_us = 1000.0;
+      "test_reset": limit_us = 40.0;
       default: limit_us = 100.0;
     endcase
     fork
@@ -2534,6 +2737,7 @@ module tarifa_sm_tb;
       "mbist": test_mbist();
       "framing": test_framing();
       "windows": test_windows();
+      "test_reset": test_mode_resets();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
