@@ -11,7 +11,8 @@ SETUP := flow/setup.tcl flow/stamp.py
 # An RTL file list of your own replaces design.json's (FLOW_RTL=path.sv ...).
 FLOW_RTL ?=
 export FLOW_RTL
-SOURCES := $(if $(FLOW_RTL),$(FLOW_RTL),design.json $(RTL))
+# Synthesis follows the RTL files and their list, not the bench settings that share design.json.
+SOURCES := $(if $(FLOW_RTL),$(FLOW_RTL),$(RTL))
 
 .PHONY: all flow synth floorplan power place cts groute route eco final gds check-floorplan check-clock image pictures \
     early signoff own-checks bist-fault-final scan-shift-final clean-flow FORCE
@@ -33,7 +34,7 @@ final: $(BUILD)/final/stamp
 gds: $(BUILD)/gds/stamp
 
 $(BUILD)/synth/stamp: FORCE
-	@$(STAMP) $@ --log $(BUILD)/synth/synth.log --value "$(FLOW_RTL)" \
+	@$(STAMP) $@ --log $(BUILD)/synth/synth.log --value "$(FLOW_RTL)" --value "$(RTL)" \
 	    --inputs $(SOURCES) flow/synth.tcl flow/abc.script $(SETUP) -- $(YOSYS) -c flow/synth.tcl
 
 $(BUILD)/floorplan/stamp: $(BUILD)/synth/stamp FORCE
@@ -54,7 +55,7 @@ CTS_FROM := $(if $(wildcard flow/scan.mk),scan,place)
 
 $(BUILD)/cts/stamp: $(BUILD)/$(CTS_FROM)/stamp FORCE
 	@CTS_FROM=$(CTS_FROM) $(STAMP) $@ --log $(BUILD)/cts/cts.log --value $(CTS_FROM) \
-	    --inputs $< flow/cts.tcl $(SDC) $(SETUP) -- $(OPENROAD) flow/cts.tcl
+	    --inputs $< flow/cts.tcl flow/tree.tcl $(SDC) $(SETUP) -- $(OPENROAD) flow/cts.tcl
 
 $(BUILD)/groute/stamp: $(BUILD)/cts/stamp FORCE
 	@$(STAMP) $@ --log $(BUILD)/groute/groute.log \
@@ -66,10 +67,10 @@ $(BUILD)/route/stamp: $(BUILD)/groute/stamp FORCE
 
 $(BUILD)/eco/stamp: $(BUILD)/route/stamp FORCE
 	@$(STAMP) $@ --log $(BUILD)/eco/eco.log \
-	    --inputs $< flow/eco.tcl $(SDC) $(SETUP) -- $(OPENROAD) flow/eco.tcl
+	    --inputs $< flow/eco.tcl flow/tree.tcl flow/extract.tcl $(SDC) $(SETUP) -- $(OPENROAD) flow/eco.tcl
 
-# The final database comes from the routed stage, or from the ECO stage with FINAL_FROM=eco
-FINAL_FROM ?= route
+# The final database comes from the ECO stage, or from the routed stage with FINAL_FROM=route
+FINAL_FROM ?= eco
 $(BUILD)/final/stamp: $(BUILD)/$(FINAL_FROM)/stamp FORCE
 	@FINAL_FROM=$(FINAL_FROM) $(STAMP) $@ --log $(BUILD)/final/final.log --value $(FINAL_FROM) \
 	    --inputs $< flow/finish.tcl $(SDC) $(SETUP) -- $(OPENROAD) flow/finish.tcl

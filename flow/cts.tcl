@@ -1,6 +1,7 @@
 # Tarifa-SM clock tree
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] tree.tcl]
 set from [expr {[info exists ::env(CTS_FROM)] ? $::env(CTS_FROM) : "place"}]
 puts "Clock tree on the $from database"
 load_stage $from
@@ -8,6 +9,9 @@ set_dont_use $place(dont_use)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set max_utilization [expr {100 * $cts(max_utilization)}]
+set cts(leaf_reach) 60
+set cts(macro_advance) 1
+set cts(macro_buffer) sg13g2_buf_8
 report_slack "Before the tree"
 
 # Take the SRAM clock pins off the tree
@@ -34,58 +38,6 @@ clock_tree_synthesis -root_buf $cts(root_buffer) -buf_list $cts(buffers) \
     -sink_clustering_max_diameter $cts(cluster_diameter) -distance_between_buffers $cts(buffer_distance) \
     -balance_levels -obstruction_aware -apply_ndr none
 step_done "clock tree synthesis"
-
-# Find the nets of each tree
-# A tree runs through its buffers, and through the clock gates when asked. A leaf is a buffered net that
-# reaches registers directly.
-proc is_tree_buffer {inst} {
-    return [regexp {^sg13g2_(buf_\d+|dlygate4sd\d_1)$} [[$inst getMaster] getName]]
-}
-proc is_clock_gate {inst} {
-    return [expr {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"}]
-}
-proc centre_of {box} {
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-proc driver_inst {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
-    }
-    return NULL
-}
-proc tree_nets {port through_gates} {
-    set nets {}
-    set pending [list [[[ord::get_db_block] findBTerm $port] getNet]]
-    while {[llength $pending]} {
-        set net [lindex $pending 0]
-        set pending [lrange $pending 1 end]
-        if {$net eq "NULL"} continue
-        lappend nets $net
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set inst [$iterm getInst]
-            if {[is_tree_buffer $inst]} {
-                lappend pending [[$inst findITerm X] getNet]
-            } elseif {$through_gates && [is_clock_gate $inst] && [$iterm getMTerm] eq [[$inst getMaster] findMTerm CLK]} {
-                lappend pending [[$inst findITerm GCLK] getNet]
-            }
-        }
-    }
-    return $nets
-}
-proc drives_registers {net} {
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        if {![is_tree_buffer $inst] && ![is_clock_gate $inst]} { return 1 }
-    }
-    return 0
-}
-proc sinks_of {net} {
-    set sinks {}
-    foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { lappend sinks $iterm } }
-    return $sinks
-}
 
 # Split tree nets over the fanout limit
 # The tree builder can leave more than eight branches on the root of a gated tree. Their loads are shared out,
@@ -127,14 +79,19 @@ foreach net [tree_nets clk 0] {
 }
 puts "Ungated clk leaves: [llength $ungated_leaves]"
 
-# Hang each macro on the leaf of its collar registers
-# The collar is the wrapper's own registers, named under the macro's parent. The macro joins the leaf that
-# clocks them nearest its clock pins. When that leaf has no room for two more sinks, its sinks farthest from the macro move
-# to the nearest other ungated leaf with room, which sits at the same depth after balancing.
+# Clock each macro ahead of its collar
+# The collar is the wrapper's own registers, named under the macro's parent. The SRAM's hold time on its
+# inputs is 0.4 to 1.0 ns at the slow corner, and with the macro on the collar's leaf the first pass needed
+# three delay cells a data bit. The macro gets a buffer of its own near its clock pins, fed from the net
+# cts(macro_advance) levels above the leaf that clocks the collar nearest those pins, so that it is clocked
+# about one buffer delay ahead of the collar. That time also goes to the read data. A net at the fanout
+# limit passes the buffer to the level below, and where even the leaf is full, its sink farthest from the
+# macro moves to the nearest ungated leaf with room.
 proc distance {iterm x y} {
     lassign [centre_of [$iterm getBBox]] px py
     return [expr {abs($px - $x) + abs($py - $y)}]
 }
+set macro_master [[ord::get_db] findMaster $cts(macro_buffer)]
 set macro_insts [lsort -unique [lmap iterm $macro_pins { $iterm getInst }]]
 set macro_leaves {}
 foreach inst $macro_insts {
@@ -154,22 +111,38 @@ foreach inst $macro_insts {
         set gap [distance [[driver_inst $net] findITerm X] $pin_x $pin_y]
         if {$count && $gap < $best_distance} {
             set best $net
-            set best_count $count
             set best_distance $gap
         }
     }
     if {$best eq "NULL"} { error "No ungated leaf clocks the collar of $name" }
     lappend macro_leaves $best
 
-    # Make room for the two clock pins
-    set order [lsort -real -decreasing -index 0 [lmap iterm [sinks_of $best] {
-        set collar_pin [expr {[string first $collar [[$iterm getInst] getName]] == 0}]
-        list [expr {[distance $iterm $pin_x $pin_y] + ($collar_pin ? 0 : 1e9)}] $iterm
-    }]]
+    # Climb the collar's branch
+    set chain [list $best]
+    set net $best
+    while {[llength $chain] <= $cts(macro_advance)} {
+        set driver [driver_inst $net]
+        if {$driver eq "NULL" || ![is_tree_buffer $driver]} break
+        set net [[clock_input $driver] getNet]
+        lappend chain $net
+    }
+    set feed NULL
+    for {set level [expr {[llength $chain] - 1}]} {$level >= 0} {incr level -1} {
+        if {[llength [sinks_of [lindex $chain $level]]] < $cts(cluster_size)} {
+            set feed [lindex $chain $level]
+            break
+        }
+    }
+
+    # Make room on the leaf when every level is full
     set moved 0
-    while {[llength [sinks_of $best]] > $cts(macro_leaf_fanout)} {
-        set iterm [lindex $order $moved 1]
-        lassign [centre_of [$iterm getBBox]] x y
+    if {$feed eq "NULL"} {
+        set level 0
+        set feed $best
+        set farthest [lindex [lsort -real -decreasing -index 0 [lmap iterm [sinks_of $best] {
+            list [distance $iterm $pin_x $pin_y] $iterm
+        }]] 0 1]
+        lassign [centre_of [$farthest getBBox]] x y
         set target NULL
         set target_distance 1e18
         foreach net $ungated_leaves {
@@ -181,19 +154,24 @@ foreach inst $macro_insts {
             }
         }
         if {$target eq "NULL"} { error "No ungated leaf has room for a sink of [$best getName]" }
-        $iterm disconnect
-        $iterm connect $target
-        incr moved
+        $farthest disconnect
+        $farthest connect $target
+        set moved 1
     }
-    foreach pin {A_CLK A_BIST_CLK} { [$inst findITerm $pin] connect $best }
 
-    # Drive the macro leaf hard
-    # The two macro clock pins load the leaf more than registers do, and its edge at the collar registers came
-    # out over the clock slew limit at the typical corner in the first routed probe.
-    set driver [driver_inst $best]
-    if {[is_tree_buffer $driver]} { $driver swapMaster [[ord::get_db] findMaster $cts(trim_strong)] }
-    puts [format "%s on %s with %d collar registers, %d sinks moved, driver %.0f um from A_CLK" $name [$best getName] \
-        $best_count $moved [expr {[distance [[driver_inst $best] findITerm X] $pin_x $pin_y] / double($dbu)}]]
+    # Hang the macro on a buffer of its own
+    set buffer_name clkbuf_macro_[llength $macro_leaves]
+    set buffer [odb::dbInst_create $block $macro_master $buffer_name]
+    set branch [odb::dbNet_create $block ${buffer_name}_net]
+    $branch setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm X] connect $branch
+    foreach pin {A_CLK A_BIST_CLK} { [$inst findITerm $pin] connect $branch }
+    $buffer setLocation [expr {int($pin_x - [$macro_master getWidth] / 2)}] [expr {int($pin_y)}]
+    $buffer setPlacementStatus PLACED
+    lappend macro_leaves $branch
+    puts [format "%s on its own buffer, %d levels above the collar leaf %s, %d sinks moved" $name $level \
+        [$best getName] $moved]
 }
 
 # Give registers on mixed nets a leaf of their own
@@ -235,89 +213,10 @@ foreach net [tree_nets clk 1] {
 }
 puts "Registers of $separated mixed nets moved behind leaf buffers of their own"
 
-# Trim the leaf arrivals
-# The tree builder balances gated against free branches only roughly, and a macro's pins load its leaf. At the
-# slow corner each late leaf gets stronger drivers on itself and its parent net, and each leaf whose sinks
-# arrive more than the trim window ahead of the latest sink gets buffers ahead of its driver. Three rounds
-# settle what the first one moves.
-proc pin_of {iterm} {
-    return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-}
-proc clock_input {inst} {
-    return [$inst findITerm [expr {[is_clock_gate $inst] ? "CLK" : "A"}]]
-}
-proc is_leaf {net} {
-    set sinks 0
-    foreach iterm [sinks_of $net] {
-        set inst [$iterm getInst]
-        if {[is_clock_gate $inst]} { return 0 }
-        if {[is_tree_buffer $inst]} {
-            if {[[$inst findITerm X] getNet] ne "NULL"} { return 0 }
-            continue
-        }
-        incr sinks
-    }
-    return [expr {$sinks > 0 && [driver_inst $net] ne "NULL"}]
-}
-proc trim_leaves {round} {
-    global cts block
-    set_propagated_clock [all_clocks]
-    estimate_parasitics -placement
-    set leaves {}
-    set arrivals {}
-    foreach net [tree_nets clk 1] {
-        if {![is_leaf $net]} continue
-        set times {}
-        foreach iterm [sinks_of $net] {
-            if {[is_tree_buffer [$iterm getInst]]} continue
-            lappend times [get_property [pin_of $iterm] arrival_max_rise]
-        }
-        lappend leaves [list $net [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
-        lappend arrivals {*}$times
-    }
-    set arrivals [lsort -real $arrivals]
-    set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
-    set strong [[ord::get_db] findMaster $cts(trim_strong)]
-    set trim [[ord::get_db] findMaster $cts(trim_buffer)]
-    set upsized 0
-    set delayed 0
-    foreach leaf $leaves {
-        lassign $leaf net earliest latest
-        set driver [driver_inst $net]
-        if {$latest > $median + $cts(trim_late)} {
-            set parent [driver_inst [[clock_input $driver] getNet]]
-            foreach inst [list $driver $parent] {
-                if {$inst ne "NULL" && [is_tree_buffer $inst] && [$inst getMaster] ne $strong} {
-                    $inst swapMaster $strong
-                    incr upsized
-                }
-            }
-            continue
-        }
-        set floor [expr {[lindex $arrivals end] - $cts(trim_window)}]
-        if {$earliest > $floor} continue
-        set count [expr {min(6, int(ceil(($floor - $earliest) / $cts(trim_step))))}]
-        set input [clock_input $driver]
-        set location [$driver getLocation]
-        for {set index 0} {$index < $count} {incr index} {
-            set parent [$input getNet]
-            set name [$net getName]_trim_${round}_$index
-            set buffer [odb::dbInst_create $block $trim $name]
-            set branch [odb::dbNet_create $block ${name}_net]
-            $branch setSigType CLOCK
-            $input disconnect
-            $input connect $branch
-            [$buffer findITerm A] connect $parent
-            [$buffer findITerm X] connect $branch
-            $buffer setLocation {*}$location
-            $buffer setPlacementStatus PLACED
-            incr delayed
-        }
-    }
-    puts [format "Leaf trim %d: %.3f to %.3f ns around a median of %.3f ns, %d drivers upsized, %d buffers added" \
-        $round [lindex $arrivals 0] [lindex $arrivals end] $median $upsized $delayed]
-}
-foreach round {1 2 3} { trim_leaves $round }
+# Bring leaf drivers to their sinks, then trim the leaf arrivals
+# Three rounds of trimming settle what the first one moves.
+centre_leaf_drivers $cts(leaf_reach)
+foreach round {1 2 3} { trim_leaves $round {estimate_parasitics -placement} }
 
 # Match the ctrl_clk insertion to clk
 # The crossings are timed as synchronous, so ctrl_clk gets delay cells at its root while they fit under clk's

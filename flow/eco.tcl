@@ -1,60 +1,180 @@
 # Tarifa-SM timing repair on the routed design
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] tree.tcl]
 set ::clock_tree_built 1
 load_stage route
 set_dont_use $place(dont_use)
+unset_dont_use $route(diode)
 set block [ord::get_db_block]
+set out [file dirname [stage_path eco]]
 set max_utilization [expr {100 * $cts(max_utilization)}]
+set eco(rounds) 2
+set eco(setup_margin) 0.03
+set eco(hold_margin) 0.03
+
+# Trim only leaves far ahead of the latest sink
+# On the first pass's routed tree a window of 0.40 ns put 1,121 buffers on the early leaves.
+set cts(trim_window) 0.55
+set arguments [list -droute_end_iter $route(detail_iterations) -output_drc [file join $out drc.rpt] -verbose 1]
 
 # Time on extracted parasitics
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-write_spef [stage_path eco spef]
-foreach corner {slow fast} { read_spef -corner $corner [stage_path eco spef] }
-report_slack "Routed"
+# The wires are extracted in a child session from a copy of the database (see flow/extract.tcl).
+proc extract_wires {label} {
+    set copy [file join $::out extract.odb]
+    write_db $copy
+    set ::env(EXTRACT_DB) $copy
+    set ::env(EXTRACT_SPEF) [stage_path eco spef]
+    exec openroad -exit -no_splash [file join $::root flow extract.tcl] >@ stdout 2>@ stderr
+    file delete $copy
+    foreach corner {slow fast} { read_spef -corner $corner [stage_path eco spef] }
+    report_slack $label
+}
+
+# Route in detail, taking up the wires of nets that the router stops on
+# When the router reads a wire of its own as non-orthogonal (DRT-1010), that net loses its wire and the router
+# runs again, up to twice.
+proc route_details {label} {
+    global arguments out
+    set log [file join $out $label.log]
+    for {set attempt 1} {1} {incr attempt} {
+        file delete $log
+        if {![catch {tee -file $log [list uplevel #0 [concat detailed_route $arguments]]} message]} return
+        set channel [open $log]
+        set text [read $channel]
+        close $channel
+        set names [lsort -unique [lmap {match name} [regexp -all -inline {DRT-1010\][^\n]* on net (\S+)} $text] { set name }]]
+        if {$attempt > 2 || ![llength $names]} { error "Detailed route stopped: $message" }
+        foreach name $names {
+            set net [[ord::get_db_block] findNet $name]
+            if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        }
+        puts "Detailed route stopped on [llength $names] unreadable nets; their wires are taken up"
+    }
+}
+
+# Count what repair has left
+proc electrical_misses {} {
+    return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+}
+
+# Record each cell's place and master and each net's pins
+proc snapshot {} {
+    set cells [dict create]
+    set nets [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set cells $inst [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        dict set nets $net [lsort [lmap iterm [$net getITerms] { $iterm getId }]]
+    }
+    return [list $cells $nets]
+}
+
+# Nets whose pins changed, or whose cells moved or changed size
+proc touched_nets {before} {
+    lassign $before cells nets
+    set touched {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+        set pins [lsort [lmap iterm [$net getITerms] { $iterm getId }]]
+        if {![dict exists $nets $net] || [dict get $nets $net] ne $pins} {
+            lappend touched $net
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+            if {![dict exists $cells $inst] || [dict get $cells $inst] ne $now} {
+                lappend touched $net
+                break
+            }
+        }
+    }
+    return $touched
+}
+
+extract_wires "Routed"
 step_done "extraction"
 
-# Repair slew, capacitance, setup and hold
-# The long read-data transport nets and the hold paths that the routed clock tree opened are repaired here,
-# on the extracted wires, with fill taken out to free the rows.
-remove_fillers
-repair_design -max_utilization $max_utilization
-repair_timing -setup -setup_margin 0.0 -max_utilization $max_utilization
-repair_timing -hold -hold_margin $cts(hold_margin) -max_utilization $max_utilization -max_buffer_percent 20
-join_groups
-detailed_placement
-step_done "timing repair"
+for {set round 1} {$round <= $eco(rounds)} {incr round} {
+    set setup [worst_slack -corner slow -max]
+    set hold [tcl::mathfunc::min [worst_slack -corner slow -min] [worst_slack -corner fast -min]]
+    set electrical [electrical_misses]
+    puts [format "ECO round %d: setup %.3f ns, hold %.3f ns, %d slew and capacitance misses" \
+        $round $setup $hold $electrical]
+    if {$setup >= $eco(setup_margin) && $hold >= $eco(hold_margin) && !$electrical} break
+    set before [snapshot]
 
-# Route again from scratch
-# Routing only the changed nets stopped on odd wires that the first route left at the template macros' edge
-# (DRT-1010), so every signal wire is taken up and the design is routed anew.
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-    odb::dbWire_destroy [$net getWire]
-}
-global_route -congestion_iterations $route(congestion_iterations) -allow_congestion
-unset_dont_use $route(diode)
-repair_antennas $route(diode) -iterations $route(antenna_iterations) -ratio_margin $route(antenna_margin)
-filler_placement $route(fill)
-global_connect
-set arguments [list -droute_end_iter $route(detail_iterations) \
-    -output_drc [file join [file dirname [stage_path eco]] drc.rpt] -verbose 1]
-detailed_route {*}$arguments
-step_done "detailed route"
-
-# Repair antennas the new route left
-# Each round puts diodes on the nets that break a rule and routes the design again, which reruns the router's
-# first passes.
-set round 0
-while {[check_antennas] && $round < $route(antenna_rounds)} {
+    # Free the rows and lock the routed cells
+    # Only new and resized cells move in legalization, so that their neighbours' wires stay valid.
     remove_fillers
-    repair_antennas $route(diode) -ratio_margin $route(antenna_margin)
+    global_route -start_incremental
+
+    # Trim the clock leaves on extracted wires
+    # The first pass had SRAM clock pins up to 0.39 ns after the mean arrival at the slow corner, from wires
+    # that the global routes had not shown.
+    trim_leaves eco$round {}
+
+    # Repair slew, capacitance, setup and hold
+    repair_nets $max_utilization
+    repair_timing -setup -setup_margin $eco(setup_margin) -max_utilization $max_utilization
+    repair_timing -hold -hold_margin $eco(hold_margin) -max_utilization $max_utilization -max_buffer_percent 5
+    repair_nets $max_utilization
+    step_done "repair, round $round"
+
+    # Legalize new and resized cells only
+    lassign $before cells nets
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells $inst]} continue
+        if {[lindex [dict get $cells $inst] 0] ne [[$inst getMaster] getName]} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    join_groups
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+
+    # Take up the wires of the nets the repair touched, and route them again
+    set touched [touched_nets $before]
+    foreach net $touched { odb::dbWire_destroy [$net getWire] }
+    puts "Round $round reroutes [llength $touched] nets"
+    global_route -end_incremental -allow_congestion
     filler_placement $route(fill)
     global_connect
-    detailed_route {*}$arguments
-    incr round
+    route_details route_$round
+    step_done "detailed route, round $round"
+
+    # Repair antennas on the new wires
+    set antenna 0
+    while {[check_antennas] && $antenna < $route(antenna_rounds)} {
+        remove_fillers
+        repair_antennas $route(diode) -ratio_margin $route(antenna_margin)
+        filler_placement $route(fill)
+        global_connect
+        route_details antenna_${round}_$antenna
+        incr antenna
+    }
+    step_done "antenna repair, round $round"
+    extract_wires "ECO round $round"
 }
-check_antennas -report_file [file join [file dirname [stage_path eco]] antenna.rpt]
-step_done "antenna repair"
+check_antennas -report_file [file join $out antenna.rpt]
+global_connect
 save_stage eco
+
+# Report timing
+report_to eco timing.rpt {
+    report_tns -digits 3
+    report_wns -digits 3
+    report_worst_slack -max -digits 3
+    report_worst_slack -min -digits 3
+    report_checks -path_delay max -corner slow -group_path_count 10 -format summary -digits 3
+    report_checks -path_delay min -corner fast -group_path_count 10 -format summary -digits 3
+    report_checks -path_delay max -corner slow -group_path_count 3 -fields {slew cap fanout} -digits 3
+}
+report_to eco design.rpt {
+    report_design_area
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+}

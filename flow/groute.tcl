@@ -35,6 +35,8 @@ step_done "global route"
 estimate_parasitics -global_routing
 report_slack "Global route"
 
+report_checks -path_delay max -corner slow -group_path_count 20 -format end -digits 3
+
 # Count overflow in the south band
 # The band between the template row and the spine carries the scheduler, control and the lower bank collars,
 # and is also the channel between them. The router's congestion report lists each overflowing tile.
@@ -70,7 +72,7 @@ puts [format "Overflowing tiles: %s in all, %s in the south band (%.1f to %.1f u
 # Repair slew and capacitance on routed wires
 # Placement estimates miss the detours and layer choice of the long transport nets, so the design is
 # repaired again on global-route parasitics and the changed nets are routed again.
-repair_design -max_utilization $max_utilization
+repair_nets $max_utilization
 global_route -start_incremental
 join_groups
 detailed_placement
@@ -84,6 +86,10 @@ report_slack "Routed design repair"
 # after 13 minutes.
 repair_timing -setup -setup_margin $cts(setup_margin) -max_utilization $max_utilization
 repair_timing -hold -hold_margin $cts(hold_margin) -max_utilization $max_utilization -max_buffer_percent 10
+
+# Repair the edges of new delay cells
+# A delay cell that drives an SRAM input over a long wire gave edges over the macro's 0.595 ns limit.
+repair_nets $max_utilization
 global_route -start_incremental
 join_groups
 detailed_placement
@@ -96,7 +102,8 @@ puts [format "Overflowing tiles after repair: %s in all, %s in the south band" $
 
 # Protect long nets from antenna damage
 unset_dont_use $route(diode)
-repair_antennas $route(diode) -iterations $route(antenna_iterations) -ratio_margin $route(antenna_margin)
+repair_antennas $route(diode) -iterations $route(antenna_iterations) -ratio_margin $route(antenna_margin) \
+    -allow_congestion
 check_antennas -report_file [file join $out antenna.rpt]
 step_done "antenna repair"
 

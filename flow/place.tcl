@@ -12,7 +12,7 @@ step_done "global placement"
 report_slack "Global placement"
 
 # Repair slew, capacitance and fanout
-repair_design -max_utilization [expr {100 * $place(max_utilization)}]
+repair_nets [expr {100 * $place(max_utilization)}]
 step_done "design repair"
 
 # Legalize
@@ -26,7 +26,7 @@ repair_timing -setup -setup_margin $place(setup_margin) -max_utilization [expr {
 step_done "timing repair"
 
 # Repair what timing repair moved
-repair_design -max_utilization [expr {100 * $place(max_utilization)}]
+repair_nets [expr {100 * $place(max_utilization)}]
 
 # Legalize again
 join_groups

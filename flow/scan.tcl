@@ -215,7 +215,7 @@ step_done "stitching"
 # repair splits those nets. It also buffers the long scan hops to the west-edge pins.
 set_dont_use $place(dont_use)
 estimate_parasitics -placement
-repair_design -max_utilization [expr {100 * $place(max_utilization)}]
+repair_nets [expr {100 * $place(max_utilization)}]
 step_done "design repair"
 
 # Legalize the new cells

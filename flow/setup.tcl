@@ -55,21 +55,35 @@ set power(tap_fractions) {0.1 0.3 0.5 0.7 0.9}
 set power(tap_size) 20.0
 
 # Placement
-set place(dont_use) {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}
+# Repair leaves the weakest buffer out, because strings of it on long nets set the first pass's worst paths.
+set place(dont_use) {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_buf_1}
 set place(density) 0.60
 set place(timing_driven) 1
 set place(setup_margin) 0.05
 set place(max_utilization) 0.75
 
+# Repair of slew, capacitance and wire length
+# The margins leave room for the detours and diodes of detailed routing, which took SRAM output loads over
+# their 64 fF limit in the first pass. The wire limit sits above the length at which the resizer finds
+# buffers start to pay (1,447 um here): at 800 um its buffers cost 0.4 ns of setup at global route and
+# crowded the south band to 14 overflowing tiles.
+set repair(max_wire_length) 1500
+set repair(slew_margin) 20
+set repair(cap_margin) 20
+
+proc repair_nets {max_utilization} {
+    global repair
+    repair_design -max_utilization $max_utilization -max_wire_length $repair(max_wire_length) \
+        -slew_margin $repair(slew_margin) -cap_margin $repair(cap_margin)
+}
+
 # Clock tree
-# Clusters of eight meet the kit's fanout limit of 8. Each macro's two clock pins join a leaf with at most six
-# registers, so that the leaf stays within the limit too.
+# Clusters of eight meet the kit's fanout limit of 8.
 set cts(root_buffer) sg13g2_buf_16
 set cts(buffers) {sg13g2_buf_4 sg13g2_buf_8}
 set cts(cluster_size) 8
 set cts(cluster_diameter) 60
 set cts(buffer_distance) 400
-set cts(macro_leaf_fanout) 6
 set cts(match_cells) {sg13g2_dlygate4sd3_1 0.75 sg13g2_buf_2 0.1}
 set cts(trim_buffer) sg13g2_buf_2
 set cts(trim_strong) sg13g2_buf_16
@@ -90,9 +104,9 @@ set route(trunk_length) 100
 set route(trunk_ndr) 0
 set route(clock_layers) {Metal3 Metal4 Metal5}
 set route(diode) sg13g2_antennanp
-set route(antenna_margin) 15
+set route(antenna_margin) 30
 set route(antenna_iterations) 5
-set route(antenna_rounds) 1
+set route(antenna_rounds) 3
 set route(detail_iterations) 30
 set route(fill) {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
