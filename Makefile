@@ -128,3 +128,4 @@ FORCE:
 
 -include flow/ci.mk
 -include flow/assert.mk
+-include flow/views.mk

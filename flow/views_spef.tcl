@@ -1,0 +1,28 @@
+# Tarifa-SM hand-off parasitics
+
+source [file join [file dirname [info script]] setup.tcl]
+set out $::env(VIEWS_OUT)
+set corner $::env(VIEWS_CORNER)
+set_thread_count $::env(VIEWS_THREADS)
+read_db $::env(VIEWS_DB)
+
+# Extract with the platform's rules
+# The rules file holds a single model (DensityRate 1 0, DensityModel 0), so -ext_model_index 0 is its only index
+# and every corner starts from the same nominal extraction.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+step_done "extraction"
+
+# Scale to the corner
+# The slow corner takes maximum RC and the fast corner minimum RC. The factors are the medians of the kit's own
+# max and min OpenRCX decks against its nominal deck (libs.tech/librelane/openrcx). adjust_rc keeps its last factor
+# across a new extraction, so each corner runs in a session of its own.
+set rc_factors {
+    slow {1.17 1.105 1.155}
+    typ {1.0 1.0 1.0}
+    fast {0.83 0.896 0.852}
+}
+lassign [dict get $rc_factors $corner] resistance coupling ground
+adjust_rc -res_factor $resistance -cc_factor $coupling -gndc_factor $ground
+write_spef $out/${design}_$corner.spef
+step_done "parasitics at $corner"
