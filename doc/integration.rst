@@ -1,0 +1,275 @@
+Tarifa-SM chip integration
+==========================
+
+Tarifa-SM is one flat hard block, ``tarifa_sm``, in IHP SG13G2. It runs at 140 MHz on ``clk``, with an AXI4-Lite control port on ``ctrl_clk`` at 70 MHz, and holds twelve SRAM macros. It sits between the image front end to the north and the fabric to the south. This guide gives you what you need to place it on the chip, feed its supplies and clocks, and test it. The ports, registers and result words are defined in the Tarifa-SM interface guide, and the function in the Tarifa-SM specification.
+
+Unless a figure names another source, it comes from the first full pass, which is the whole sign-off run of the routed design built by the flow of commit 568faed from the RTL frozen at commit 832e991 (run record "First full pass: routed design and the whole sign-off"). That database is not signed off, so the figures will be replaced by those of the release run.
+
+Outline and pins
+----------------
+
+The die is 3,685.44 x 937.44 um (3.455 mm2). The core is 3,665.28 x 914.76 um, inset 10.08 um from the west and east edges and 11.34 um from the south and north edges. The block uses Metal1 to Metal5 for signals and Metal5 and TopMetal1 for its supply grid. TopMetal2 belongs to the chip and carries no block metal, so you can route over the block on TopMetal2 only.
+
+Signal pins lie on three edges. The pixel port faces the front end on the north edge, and the template, result and control ports, the clocks and the resets face the fabric on the south edge, all on Metal2. The test port is on the west edge, on Metal3. The east edge has no pins. The supply pins are tap pads inside the outline (see Power).
+
+The tables below are generated from the final DEF of the first full pass. Positions are pin centres in micrometres from the die's south-west corner. A bus is one row, with the position of its first and last bit.
+
+.. include:: integration_pins.rst
+
+Port timing
+~~~~~~~~~~~
+
+Every input is captured into a flop at the block edge, and every output comes from a flop. The block's timing assumes the budgets below outside it. A budget counts from the mean clock arrival at the block's registers, and applies to inputs and outputs alike, with a minimum delay of 0 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Budget outside the block
+     - Driver assumed
+     - Load assumed
+   * - ``pix_*``
+     - ``clk``
+     - 2.9 ns
+     - sg13g2_buf_2
+     - 10 fF
+   * - ``tpl_*``, ``res_*``
+     - ``clk``
+     - 3.6 ns
+     - sg13g2_buf_4
+     - 20 fF
+   * - ``s_axi_*``
+     - ``ctrl_clk``
+     - 6.4 ns of 14.286 ns
+     - sg13g2_buf_4
+     - 20 fF
+   * - ``test_*``
+     - ``clk``
+     - 40% of the period (2.857 ns in ``func``, 16 ns in ``shift``)
+     - sg13g2_buf_2
+     - 10 fF
+   * - ``rst_n``, ``ctrl_rst_n``
+     - none
+     - none, asynchronous
+     - sg13g2_buf_2
+     -
+   * - ``clk``, ``ctrl_clk``
+     -
+     -
+     - sg13g2_buf_8
+     -
+
+Inside the block each reset pin reaches its synchronizer within 7.14 ns, with no hold check.
+
+Power
+-----
+
+The block has one supply, ``VDD`` at 1.2 V, with ``VSS``. The SRAM array supply is tied to ``VDD`` inside the block. The block's grid has Metal1 rails, horizontal Metal5 straps and vertical TopMetal1 straps of 3.68 um, with a VDD and VSS pair every 122.85 um.
+
+Each rail has five tap pads on TopMetal1 at mid-height, one near 10, 30, 50, 70 and 90% of the die width. Each pad is 3.68 x 20 um and lies on the block's TopMetal1 strap of its rail nearest that point, so a VDD pad is about 2.0 um and a VSS pad about 5.7 um from the exact fraction. The VSS pad of each pair lies 7.68 um west of the VDD pad. The positions are in the supply table above and in the sign-off configuration of the block.
+
+Your horizontal TopMetal2 straps cross the block at mid-height and must land on every pad of their rail through a TopVia2 array inside the pad. Place no TopVia2 anywhere else over the block. Your straps cross the block's TopMetal1 straps of both rails along its whole length, and sign-off fed each rail at its five pads only.
+
+IR drop
+~~~~~~~
+
+The drops of the chip's grid and of the block's grid add, so the 2% limit at 1.25 times the virus power is shared between them. The block's sign-off measured its own static drop at the virus power of 122.35 mW (the final netlist's virus run, extracted parasitics, typical corner), with each rail held ideal at its five pads. Static drop is linear in current, so the figures at 1.25 times that power below are scaled from the measured ones, not measured.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Measured at 122.35 mW
+     - Scaled to 152.94 mW (1.25 times)
+     - Left to the chip of 24.0 mV (2%)
+   * - ``VDD``
+     - 8.70 mV (0.72%)
+     - 10.9 mV (0.91%)
+     - 13.1 mV (1.09%)
+   * - ``VSS``
+     - 8.45 mV (0.70%)
+     - 10.6 mV (0.88%)
+     - 13.4 mV (1.12%)
+
+Your grid must therefore deliver the block's current at 1.25 times the virus power, about 127 mA a rail, with at most 13.1 mV of drop on ``VDD`` and 13.4 mV on ``VSS`` to every pad. The figures assume that the five pads of a rail sit at one voltage. The worst nodes lie in the south band near the pin gap, at about (1,610, 136) um. The IR drop map shows the node voltages of both rails at the virus power.
+
+Clocks
+------
+
+``clk`` enters at the centre of the south edge, and ``ctrl_clk`` beside it. ``ctrl_clk`` is divided from ``clk`` by your clock unit, outside the block. Its rising edges must fall on every second rising edge of ``clk`` and reach the pin 0 to 0.5 ns after ``clk`` at every corner. Control crosses between the two clocks without synchronizers, timed as synchronous paths, and the constraints of both modes model this window as a source latency of 0 to 0.5 ns on ``ctrl_clk``. A wider window is not covered by the block's timing.
+
+The block has its own clock trees, and the ``ctrl_clk`` tree is matched to the ``clk`` tree. The table gives the delay from each clock pin to the block's sinks, SRAM clock pins included. Because the port budgets count from the mean arrival at the block's registers, balance your registers that talk to the block to the clock pin plus the mean. The figures come from ``make check-clock`` in the first full pass, on the flow's own extraction, with the ``ctrl_clk`` source latency removed. The slow corner is 1.08 V and 125 C, the typical 1.20 V and 25 C, and the fast 1.32 V and -40 C.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock pin
+     - Corner
+     - Sinks
+     - Earliest (ns)
+     - Mean (ns)
+     - Latest (ns)
+     - Skew (ns)
+   * - ``clk``
+     - slow
+     - 8,779
+     - 2.073
+     - 2.461
+     - 2.850
+     - 0.777
+   * - ``clk``
+     - typical
+     - 8,779
+     - 1.367
+     - 1.606
+     - 1.902
+     - 0.535
+   * - ``clk``
+     - fast
+     - 8,779
+     - 0.950
+     - 1.115
+     - 1.367
+     - 0.416
+   * - ``ctrl_clk``
+     - slow
+     - 89
+     - 2.450
+     - 2.470
+     - 2.482
+     - 0.032
+   * - ``ctrl_clk``
+     - typical
+     - 89
+     - 1.552
+     - 1.572
+     - 1.581
+     - 0.029
+   * - ``ctrl_clk``
+     - fast
+     - 89
+     - 1.055
+     - 1.063
+     - 1.068
+     - 0.013
+   * - Both, release database
+     - every corner
+     - not yet measured
+     - to be filled from the release run
+     - to be filled from the release run
+     - to be filled from the release run
+     - to be filled from the release run
+
+The ``clk`` skew at the slow corner is over the specification's 0.6 ns, because the SRAM clock pins arrive last (2.486 to 2.850 ns). Note that the check of the first full pass counted antenna diodes on clock nets as sinks, and the earliest ``clk`` arrival at every corner is such a diode (``ANTENNA_388``), so the earliest, mean and skew figures of ``clk`` include them. The latest arrival is an SRAM clock pin (``u_rbank[5]``) at every corner.
+
+In scan shift both clock ports carry the 25 MHz shift clock (40 ns) from your test controller, with ``ctrl_clk`` again 0 to 0.5 ns after ``clk``.
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``ctrl_rst_n`` the control domain. Both are active low. Each goes through a two-flop synchronizer of its own domain (``tsm_sync``) that both asserts and releases it on a clock edge, so both clocks must run during reset. A reset takes effect at most three edges of its domain's clock after the pin falls and ends at most three edges after it rises, so hold each reset low for at least three edges. Drive ``ctrl_rst_n`` together with the reset of the AXI master, so that neither side waits for a response that the other has forgotten.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - ``rst_n`` alone
+     - All core state clears. Both template sets and the map are empty, result words are dropped, the window count restarts at 0, and BIST stops with its flags cleared. While the reset lasts, ``pix_ready``, ``tpl_ready`` and ``res_valid`` are low, STATUS.CORE_RESET reads 1, and COMMAND writes get SLVERR. The control registers keep their values. After the reset each input port discards beats until one arrives with its first flag, so a stream that the reset cut is dropped.
+   * - ``ctrl_rst_n`` alone
+     - The control registers return to their reset values and a transfer in flight is dropped. While the reset lasts every AXI ready and valid output is low. The core carries on, a window in progress keeps the thresholds that it sampled, and a BIST run in progress completes.
+   * - Both
+     - Both of the above.
+
+In ``test_mode`` both synchronizers are bypassed and the reset pins act on the flops directly, so that the tester controls reset.
+
+Test
+----
+
+Every flop is a scan flop, and every clock gate (``sg13g2_slgcp_1``) takes ``test_se`` as its test enable, so all gated registers shift. In functional operation tie ``test_mode``, ``test_se`` and ``test_si`` low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Use
+   * - ``test_mode``
+     - Static, 1 for the whole test. Bypasses the reset synchronizers.
+   * - ``test_se``
+     - 1 while the chains shift. The SRAM wrappers then hold their enables low, so shifting never reads or writes a macro.
+   * - ``test_si[7:0]``
+     - Chain inputs, chain i starts at ``test_si[i]``
+   * - ``test_so[7:0]``
+     - Chain outputs, chain i ends at ``test_so[i]``
+
+The eight chains were stitched after placement in the first full pass. Chain 0 holds 1,106 flops and chains 1 to 7 hold 1,105 each, 8,841 in all. Chain 0 passes from the ``clk`` tree to the ``ctrl_clk`` tree through the lockup latch ``scan_lockup_0``, which adds no shift cycle. To shift, you set ``test_mode`` and ``test_se`` to 1, hold ``rst_n`` and ``ctrl_rst_n`` high, and drive both clock ports at 25 MHz. The scan shift simulation on the final netlist of the first full pass flushed all eight chains at these lengths, with ``ctrl_clk`` 0.3 ns after ``clk``, and saw no macro enable high while ``test_se`` was 1.
+
+The block is timed in two modes only, ``func`` and ``shift``. A capture cycle (``test_mode`` 1, ``test_se`` 0) has no constraints of its own and was not timed, and no test patterns come with the block.
+
+Memory BIST
+-----------
+
+BIST runs March C- on all twelve SRAM macros at once, at the core clock in functional mode, and you start it from the control port. The registers below are those of the interface guide (section Control registers).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Offset
+     - Field
+     - Use
+   * - COMMAND
+     - 0x004
+     - [0] BIST_START
+     - Write 1 to start. The write response is OKAY once the core has accepted and SLVERR when it refuses.
+   * - STATUS
+     - 0x008
+     - [8] BIST_BUSY, [9] BIST_DONE, [10] BIST_FAIL
+     - Poll until BIST_BUSY is 0 and BIST_DONE is 1. BIST_FAIL is 1 when some macro failed the last run.
+   * - BIST_FAIL
+     - 0x014
+     - [7:0] response banks 0 to 7, [11:8] template macros 0 to 3
+     - One flag for each macro that failed.
+
+The core accepts a start only when it is idle, with no window beat held, no scoring, no result word waiting, no template set partly loaded and no BIST running. It refuses every start while it is in reset. An accepted run keeps the pixel, template and result ports closed for exactly 5,130 core cycles (36.6 us at 140 MHz). Afterwards both template sets and the map are empty, so you must load a template set again before the next window. In the first full pass the BIST fault simulation on the final netlist flagged exactly the faulty macros in each of its four runs.
+
+Views
+-----
+
+``make views`` writes the hand-off views into ``build/views/``. The first full pass wrote only the GDS, the DEF, the netlist without supply pins and one SPEF from the flow's own extraction, so the other views come with the release run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Use it for
+   * - GDS
+     - Chip assembly, DRC and LVS. It contains the kit's standard-cell and SRAM layouts.
+   * - LEF abstract
+     - Chip floorplan and routing: outline, pins, tap pads and the block's obstructions.
+   * - Liberty, slow, typical and fast
+     - Chip timing with the block as one cell.
+   * - Netlist without supply pins
+     - Gate-level simulation, and flat chip timing with the SPEF.
+   * - Netlist with supply pins
+     - Chip LVS and checks that need the supply connections.
+   * - SPEF for each corner
+     - Flat chip timing with the block's own wires, together with the netlist.
+   * - SDC for each mode (``func``, ``shift``)
+     - The block's own constraints, for flat chip timing and to check your paths against the port budgets.
+   * - IR drop map
+     - Where the block's drop lies at the virus power, both rails.
+
+What is left to the chip
+------------------------
+
+The block's DRC ran the kit's main and well rules, which found nothing. The kit's extra rules were not run, and density was not checked. The block holds filler cells but no metal fill, so fill and the density rules are left to the chip's run on the assembled layout. LVS passed with the SRAMs as black boxes whose pins were compared.
+
+The first full pass also left these items open:
+
+* Setup misses by 0.501 ns at the slow corner in ``func`` on 31 endpoints.
+* Hold misses by up to 75 ps at SRAM inputs and on one scan path, in both modes.
+* Slew and capacitance over the limits, mostly at SRAM pins, and clock-pin slew at the typical corner on 6 pins.
+* 23 nets break an antenna rule.
+* ``clk`` skew over all sinks is 0.777 ns at the slow corner against 0.6 ns.
