@@ -9,7 +9,7 @@ unset_dont_use $route(diode)
 set block [ord::get_db_block]
 set out [file dirname [stage_path eco]]
 set max_utilization [expr {100 * $cts(max_utilization)}]
-set eco(rounds) 2
+set eco(rounds) [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 1}]
 set eco(setup_margin) 0.03
 set eco(hold_margin) 0.03
 
@@ -72,6 +72,21 @@ proc snapshot {} {
     return [list $cells $nets]
 }
 
+# Each routed net's guides, as text
+proc guide_map {} {
+    set guides [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getWire] eq "NULL"} continue
+        set text {}
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            lappend text [list [[$guide getLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+        dict set guides $net [lsort $text]
+    }
+    return $guides
+}
+
 # Nets whose pins changed, or whose cells moved or changed size
 proc touched_nets {before} {
     lassign $before cells nets
@@ -110,6 +125,7 @@ for {set round 1} {$round <= $eco(rounds)} {incr round} {
     # Free the rows and lock the routed cells
     # Only new and resized cells move in legalization, so that their neighbours' wires stay valid.
     remove_fillers
+    set guides [guide_map]
     global_route -start_incremental
 
     # Trim the clock leaves on extracted wires
@@ -142,6 +158,17 @@ for {set round 1} {$round <= $eco(rounds)} {incr round} {
     foreach net $touched { odb::dbWire_destroy [$net getWire] }
     puts "Round $round reroutes [llength $touched] nets"
     global_route -end_incremental -allow_congestion
+
+    # Take up the wires of kept nets whose guides the incremental route moved
+    # The router should never find a kept wire off its own guides.
+    set moved 0
+    dict for {net text} [guide_map] {
+        if {[dict exists $guides $net] && [dict get $guides $net] ne $text} {
+            odb::dbWire_destroy [$net getWire]
+            incr moved
+        }
+    }
+    puts "Round $round also reroutes $moved nets whose guides moved"
     filler_placement $route(fill)
     global_connect
     route_details route_$round
