@@ -69,8 +69,8 @@ $(BUILD)/eco/stamp: $(BUILD)/route/stamp FORCE
 	@$(STAMP) $@ --log $(BUILD)/eco/eco.log \
 	    --inputs $< flow/eco.tcl flow/tree.tcl flow/extract.tcl $(SDC) $(SETUP) -- $(OPENROAD) flow/eco.tcl
 
-# The final database comes from the routed stage, or from the ECO stage with FINAL_FROM=eco
-FINAL_FROM ?= route
+# The final database comes from the ECO stage, or from the routed stage with FINAL_FROM=route
+FINAL_FROM ?= eco
 $(BUILD)/final/stamp: $(BUILD)/$(FINAL_FROM)/stamp FORCE
 	@FINAL_FROM=$(FINAL_FROM) $(STAMP) $@ --log $(BUILD)/final/final.log --value $(FINAL_FROM) \
 	    --inputs $< flow/finish.tcl $(SDC) $(SETUP) -- $(OPENROAD) flow/finish.tcl

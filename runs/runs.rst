@@ -126,5 +126,35 @@ Each row is one run of the flow that decided something. Timing is at the slow co
      - 
      - 
      - 
+   * - Development run, 800 um wire limit for repair
+     - d81f43e before the limit was raised
+     - global route, repaired
+     - -0.370
+     - -3.701
+     - -0.188
+     - 9 tiles, all in the south band
+     - 
+     - 
+     - 
+   * - Closure run, routed database
+     - c41a29d (RTL of 832e991)
+     - global route, repaired
+     - -0.231
+     - -2.207
+     - -0.079
+     - 10 tiles, all in the south band
+     - 
+     - 
+     - 
+   * - Closure run, routed database
+     - c41a29d (RTL of 832e991)
+     - sign-off, extracted
+     - -0.753
+     - -2.884
+     - -0.116
+     - 0
+     - 0
+     - 1,013,940
+     - 47,120
 
-The records of the runs that decided something are the other files in this folder: the choice of ``LANES``, the scheduler loop, the first clock tree, the first routed probe, the first full pass and the ECO probe after it. The global route of the first clock tree was stopped during its hold repair, with setup still at -0.967 ns on the read path into ``u_rbank[7].u_bank.rd_data``.
+The records of the runs that decided something are the other files in this folder: the choice of ``LANES``, the scheduler loop, the first clock tree, the first routed probe, the first full pass and the ECO probe after it, the incremental ECO probes and the closure run. The global route of the first clock tree was stopped during its hold repair, with setup still at -0.967 ns on the read path into ``u_rbank[7].u_bank.rd_data``.
