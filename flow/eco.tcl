@@ -24,10 +24,13 @@ proc extract_wires {label} {
     set copy [file join $::out extract.odb]
     write_db $copy
     set ::env(EXTRACT_DB) $copy
-    set ::env(EXTRACT_SPEF) [stage_path eco spef]
-    exec openroad -exit -no_splash [file join $::root flow extract.tcl] >@ stdout 2>@ stderr
+    foreach {corner scale} {slow 1.12 fast 0.88} {
+        set ::env(EXTRACT_CAP) $scale
+        set ::env(EXTRACT_SPEF) [file join $::out $corner.spef]
+        exec openroad -exit -no_splash [file join $::root flow extract.tcl] >@ stdout 2>@ stderr
+        read_spef -corner $corner $::env(EXTRACT_SPEF)
+    }
     file delete $copy
-    foreach corner {slow fast} { read_spef -corner $corner [stage_path eco spef] }
     report_slack $label
 }
 
