@@ -129,3 +129,4 @@ FORCE:
 -include flow/ci.mk
 -include flow/assert.mk
 -include flow/views.mk
+-include flow/ir_eco.mk

@@ -295,10 +295,58 @@ Outline. The outline is fixed from the frozen netlist (see RTL freeze). Its synt
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen as of the RTL of commit 832e991, the last commit that changed a design file. The reports of the first full pass (structure, crossings, gatesim, coverage and mutants) called for no RTL change: the inputs and outputs that structure finds unread or constant are those the interface guide leaves unused or fixes at zero. The misses of that pass lie in the layout, and, for the rtl check, in the synthesized netlist's names of some registers (runs/2026-12-21-first-pass.rst); none calls for an RTL change. Any later RTL change needs a reason from a report, a review or a failing test, and is recorded with it.
+The RTL is frozen as of the RTL of commit 832e991, the last commit that changed a design file. The reports of the first full pass (structure, crossings, gatesim, coverage and mutants) called for no RTL change: the inputs and outputs that structure finds unread or constant are those the interface guide leaves unused or fixes at zero. The misses of that pass lie in the layout, and, for the rtl check, in the synthesized netlist's names of some registers (runs/2026-12-21-first-pass.rst); none calls for an RTL change. Any later RTL change needs a reason from a report, a review or a failing test, and is recorded with it. The closure run needed none: the names were fixed in synthesis, which now maps arrays to registers before optimizing, and the rtl check then passed (runs/2026-12-21-closure-run.rst). The misses that remain lie in the layout.
 
 Timing at the ports. Pixel inputs and outputs have 2.9 ns of the 7.14 ns period outside the block, templates and results 3.6 ns, and the control port 6.4 ns of its 14.29 ns period. Each port is registered at its edge, so each budget leaves more than 2.5 ns inside the block for wire and one gate.
 
 Hold at the SRAM inputs. The macros want 1.08 ns of hold on A_DIN and A_BIST_DIN and 0.85 ns on the address at the slow corner. A register beside the macro gives about 0.3 ns of clock to output, so each of the 48 or 64 data pins needs about 0.8 ns more, two delay cells. The BIST data nets are two a macro and are delayed once ahead of their fanout, so they add 24 delay cells, not 1,280.
 
 IR drop. The limit is 2% of 1.2 V at 1.25 times the virus power, which is 1.6%, or 19.2 mV, at the virus power itself. A read costs about 38 pJ, so eight banks read every cycle draw about 42 mW, and the virus power is estimated at 100 to 130 mW, about 110 mA a rail and 22 mA a tap. A tap feeds a sheet of about 760 x 950 um. In a sheet of resistance R fed at a point, the drop from radius r0 to radius r1 is (I R / 2 pi) ln(r1 / r0). With TopMetal1 (0.021 ohm/sq) at 3% of the area for each rail and Metal5 (0.103 ohm/sq) at 10%, the sheet is about 0.7 ohm/sq up and down and 1.0 ohm/sq across. From a pad of about 10 um to 400 um, that gives (0.022 x 0.85 / 6.3) x 3.7, about 11 mV, within the 19.2 mV limit with room for the Metal1 rails and vias. The scoring array draws several times the average density, so the ECO after routing adds straps and vias over the array and the spine, and the grid leaves every second TopMetal1 track free there for them.
+
+IR drop ECO
+-----------
+
+Hot spots of static drop on the routed design are cleared by an ECO on the frozen design's final database. The RTL and the flow scripts stay as they are, so that make rebuilds that database, and the ECO then adds supply metal to it and moves clock buffers apart. The ECO's database has its own sign-off configuration, with the block's limits, a frozen table and the targets below.
+
+Hot spots
+~~~~~~~~~
+
+You find the hot spots in the node voltages of a sign-off IR run on the final database, at the virus power, with each rail fed at its five taps. The drop of a VDD node is 1.2 V less its voltage, and the drop of a VSS node is its voltage.
+
+* A node is hot when its drop is at least 80% of the worst drop on its rail.
+* Hot nodes are binned in tiles of 20 x 20 um, and tiles that touch, corners included, form one hot spot.
+* A hot spot with fewer than 20 hot nodes is ignored.
+* The box of a hot spot is the bounding box of its hot nodes.
+
+On the first full pass the worst drop was 8.70 mV on VDD and 8.45 mV on VSS, so the thresholds were 6.96 and 6.76 mV. VDD had three hot spots and VSS five. The largest on each rail covers the south band and the western half of the centre gap, from about 925 to 2,150 um across and from the south edge up to 650 um, between the taps at 30% and 50% of the width. Its worst node lies just above the north-east corner of ``u_tstore.u_tmem[2]``, at about (1,610, 136) um, where the macro's current and the south band's share the TopMetal1 straps up to the taps.
+
+Changes
+~~~~~~~
+
+Over each box, the ECO puts two TopMetal1 straps of the box's rail into every gap between that rail's TopMetal1 straps, so the box has three times the straps it had. Each new strap runs from the box to the taps' row at mid-height and is joined to every Metal5 strap of its rail that it crosses. Within 10 um of the box, via stacks join the new straps to the Metal1 rails, and Metal5 segments on rails of the same net join neighbouring straps. A stack or segment goes only where the tracks are free, or where at most two signal nets, each with at least 0.15 ns of setup slack and 0.05 ns of hold slack, can be routed again. A strong leaf buffer of a clock tree (``sg13g2_buf_8`` or ``sg13g2_buf_16``) in a box that has another strong clock buffer within 6 um moves up to 24 um, to a place clear of the others, with its connections unchanged. Only the nets that a stack blocks and the nets of the moved buffers are routed again.
+
+Targets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First pass
+     - Target after the ECO
+   * - Worst static drop on VDD at the virus power
+     - 8.70 mV
+     - 7.5 mV or less
+   * - Worst static drop on VSS at the virus power
+     - 8.45 mV
+     - 7.5 mV or less
+   * - Endpoints that miss setup or hold
+     - as measured
+     - none that met its limit before the ECO
+   * - Worst and total negative slack of setup and hold, at the slow and fast corners
+     - as measured
+     - none more than 5 ps worse than before the ECO
+
+The taps, their pads and TopMetal2 are the chip's, so the drop from each pad out along the strap under it stays as it is, and the ECO can only lower the resistance between the pads and the hot spots. On the first full pass's database the ECO gave 7.38 mV on VDD and 7.25 mV on VSS at the same virus power. The target of 7.5 mV asks for 14% less drop than the first pass on VDD and 11% less on VSS, and leaves about 0.1 mV for the placement and power of a rebuilt database. Sign-off gives the worse of the two rails as one figure, so one bound of 7.5 mV holds both.
+
+Every timing target of this specification holds for the ECO's database as for the block, and the ECO gives none of them up. The ECO times its database with the flow's extraction at the slow and fast corners, in the functional mode, against its start. The scheduler loop's budget of 70% of the period applies at placement, so there the loop is held to the full period, as sign-off holds it. An endpoint that the ECO made worse is repaired on the extracted wires by sizing, with every cell held but the ones on that endpoint's worst path, and the ECO fails if it misses a target in the table. An endpoint that missed its limit before the ECO may end a little worse where the repair of a path that it shares made the others better.
