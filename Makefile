@@ -15,7 +15,7 @@ export FLOW_RTL
 SOURCES := $(if $(FLOW_RTL),$(FLOW_RTL),$(RTL))
 
 .PHONY: all flow synth floorplan power place cts groute route eco final gds check-floorplan check-clock image pictures \
-    early signoff own-checks bist-fault-final scan-shift-final clean-flow FORCE
+    early signoff own-checks own-checks-ir-eco check-clock-ir-eco bist-fault-ir-eco scan-shift-ir-eco bist-fault-final scan-shift-final clean-flow FORCE
 
 all: flow
 
@@ -100,15 +100,22 @@ early: place
 	signoff run signoff/tarifa_sm.toml --early $(BUILD)/place/tarifa_sm.odb --out $(BUILD)/signoff-early
 
 # The whole sign-off of the level, then the project's own checks
-# Every check runs even when an earlier one fails, and the target fails if any did. SIGNOFF_JOBS sets the
-# cores that the sign-off command uses.
+# make signoff signs off both configurations: the final database (signoff/tarifa_sm.toml) and the IR ECO's
+# database (signoff/tarifa_sm_eco.toml), which is the one handed off. The IR ECO runs beside the first sign-off,
+# since it needs only its own IR run on the final database. Every check runs even when an earlier one fails, and
+# the target fails if any did. SIGNOFF_JOBS sets the cores that each sign-off command uses.
 # SIGNOFF_FLAGS passes more options, such as --record.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
 signoff: gds
-	@status=0; \
+	@status=0; mkdir -p $(BUILD)/ir_final; \
+	$(MAKE) ir_eco > $(BUILD)/ir_final/make.log 2>&1 & ir_job=$$!; \
 	signoff run signoff/tarifa_sm.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k own-checks || status=1; \
+	if ! wait $$ir_job; then status=1; echo "make signoff: the IR ECO failed (log $(BUILD)/ir_final/make.log)"; fi; \
+	tail -n 20 $(BUILD)/ir_final/make.log; \
+	signoff run signoff/tarifa_sm_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k own-checks-ir-eco || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: a check failed"; fi; \
 	exit $$status
 
@@ -120,6 +127,18 @@ bist-fault-final: final
 
 scan-shift-final: final
 	python3 scripts/run_scan_shift.py $(BUILD)/final/tarifa_sm.v
+
+# The own checks on the IR ECO's database: clock tree, BIST fault detection and scan shift
+own-checks-ir-eco: check-clock-ir-eco bist-fault-ir-eco scan-shift-ir-eco
+
+check-clock-ir-eco: ir_eco
+	python3 scripts/check_clock.py $(BUILD)/ir_final/tarifa_sm.odb
+
+bist-fault-ir-eco: ir_eco
+	python3 scripts/run_bist_fault.py NETLIST=$(BUILD)/ir_final/tarifa_sm.v --build build/checks/bist_fault/ir_final
+
+scan-shift-ir-eco: ir_eco
+	python3 scripts/run_scan_shift.py $(BUILD)/ir_final/tarifa_sm.v --build build/checks/scan/ir_final
 
 clean-flow:
 	rm -rf $(BUILD)

@@ -9,7 +9,8 @@ unset_dont_use $route(diode)
 set block [ord::get_db_block]
 set out [file dirname [stage_path eco]]
 set max_utilization [expr {100 * $cts(max_utilization)}]
-set eco(rounds) [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 1}]
+# A second round runs only when the first leaves a setup, hold, slew or capacitance miss on its new wires.
+set eco(rounds) [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 2}]
 set eco(setup_margin) 0.03
 set eco(hold_margin) 0.03
 
