@@ -101,21 +101,24 @@ early: place
 
 # The whole sign-off of the level, then the project's own checks
 # make signoff signs off both configurations: the final database (signoff/tarifa_sm.toml) and the IR ECO's
-# database (signoff/tarifa_sm_eco.toml), which is the one handed off. The IR ECO runs beside the first sign-off,
-# since it needs only its own IR run on the final database. Every check runs even when an earlier one fails, and
-# the target fails if any did. SIGNOFF_JOBS sets the cores that each sign-off command uses.
+# database (signoff/tarifa_sm_eco.toml), which is the one handed off. The IR ECO needs only its own IR run on the
+# final database, so the ECO, its sign-off and its own checks run beside the first sign-off, with their output in
+# build/flow/ir_final/signoff.log, printed at the end. Every check runs even when an earlier one fails, and the
+# target fails if any did. SIGNOFF_JOBS sets the cores that each sign-off command uses.
 # SIGNOFF_FLAGS passes more options, such as --record.
-SIGNOFF_JOBS ?= 8
+SIGNOFF_JOBS ?= 7
 SIGNOFF_FLAGS ?=
 signoff: gds
 	@status=0; mkdir -p $(BUILD)/ir_final; \
-	$(MAKE) ir_eco > $(BUILD)/ir_final/make.log 2>&1 & ir_job=$$!; \
+	( status=0; \
+	  $(MAKE) signoff-ir-eco || status=1; \
+	  $(MAKE) -k own-checks-ir-eco || status=1; \
+	  exit $$status ) > $(BUILD)/ir_final/signoff.log 2>&1 & ir_job=$$!; \
 	signoff run signoff/tarifa_sm.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k own-checks || status=1; \
-	if ! wait $$ir_job; then status=1; echo "make signoff: the IR ECO failed (log $(BUILD)/ir_final/make.log)"; fi; \
-	tail -n 20 $(BUILD)/ir_final/make.log; \
-	signoff run signoff/tarifa_sm_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k own-checks-ir-eco || status=1; \
+	wait $$ir_job || status=1; \
+	echo "make signoff: the IR ECO's database (from $(BUILD)/ir_final/signoff.log)"; \
+	cat $(BUILD)/ir_final/signoff.log; \
 	if [ $$status -ne 0 ]; then echo "make signoff: a check failed"; fi; \
 	exit $$status
 
@@ -128,8 +131,8 @@ bist-fault-final: final
 scan-shift-final: final
 	python3 scripts/run_scan_shift.py $(BUILD)/final/tarifa_sm.v
 
-# The own checks on the IR ECO's database: clock tree, BIST fault detection and scan shift
-own-checks-ir-eco: check-clock-ir-eco bist-fault-ir-eco scan-shift-ir-eco
+# The own checks on the IR ECO's database: clock tree, BIST fault detection, scan shift and the hand-off views
+own-checks-ir-eco: check-clock-ir-eco bist-fault-ir-eco scan-shift-ir-eco check-views
 
 check-clock-ir-eco: ir_eco
 	python3 scripts/check_clock.py $(BUILD)/ir_final/tarifa_sm.odb

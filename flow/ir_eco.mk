@@ -47,5 +47,6 @@ $(IR_OUT)/stream/stamp: $(IR_OUT)/stamp FORCE
 	    klayout -zz -r flow/stream.py -rd def_file=$(IR_OUT)/tarifa_sm.def -rd gds_file=$(IR_OUT)/tarifa_sm.gds
 
 # Sign off the ECO's database
+# Its reports go to build/signoff/tarifa_sm_eco, beside those of signoff/tarifa_sm.toml.
 signoff-ir-eco: ir_eco
-	signoff run signoff/tarifa_sm_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	signoff run signoff/tarifa_sm_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/tarifa_sm_eco
