@@ -12,7 +12,7 @@ IR_START_RUN := $(BUILD)/ir_start/signoff
 IR_VOLTAGE_DIR := $(if $(IR_VOLTAGES),$(IR_VOLTAGES),$(IR_START_RUN)/ir)
 IR_START_STAMP := $(if $(filter $(BUILD)/final/tarifa_sm.odb,$(IR_START_DB)),$(BUILD)/final/stamp,$(IR_START_DB))
 
-.PHONY: ir_eco ir_start ir_hotspots signoff-ir-eco
+.PHONY: ir_eco ir_start ir_hotspots signoff-ir-eco pictures-ir-eco
 
 ir_eco: $(IR_OUT)/stream/stamp
 ir_start: $(IR_START_RUN)/ir/VDD.voltage.csv
@@ -50,3 +50,8 @@ $(IR_OUT)/stream/stamp: $(IR_OUT)/stamp FORCE
 # Its reports go to build/signoff/tarifa_sm_eco, beside those of signoff/tarifa_sm.toml.
 signoff-ir-eco: ir_eco
 	signoff run signoff/tarifa_sm_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/tarifa_sm_eco
+
+# Layout picture of the ECO's database, the one handed off
+pictures-ir-eco: ir_eco
+	env QT_QPA_PLATFORM=offscreen PICTURE_STAGE=ir_final $(OPENROAD) flow/pictures.tcl
+	python3 flow/shrink_png.py $(BUILD)/pictures/handoff_full.png $(BUILD)/pictures/handoff.png

@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 set stage $::env(PICTURE_STAGE)
-set name [dict get {place placed final routed} $stage]
+set name [dict get {place placed final routed ir_final handoff} $stage]
 set_thread_count $threads
 read_libraries
 read_db [stage_path $stage]
