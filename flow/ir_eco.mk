@@ -7,7 +7,7 @@ IR_START_SPEF ?= $(IR_START_DB:.odb=.spef)
 IR_OUT ?= $(BUILD)/ir_final
 IR_VOLTAGES ?=
 IR_FRACTION ?= 0.8
-IR_THREADS ?= 4
+IR_THREADS ?= 6
 IR_START_RUN := $(BUILD)/ir_start/signoff
 IR_VOLTAGE_DIR := $(if $(IR_VOLTAGES),$(IR_VOLTAGES),$(IR_START_RUN)/ir)
 IR_START_STAMP := $(if $(filter $(BUILD)/final/tarifa_sm.odb,$(IR_START_DB)),$(BUILD)/final/stamp,$(IR_START_DB))
@@ -48,8 +48,10 @@ $(IR_OUT)/stream/stamp: $(IR_OUT)/stamp FORCE
 
 # Sign off the ECO's database
 # Its reports go to build/signoff/tarifa_sm_eco, beside those of signoff/tarifa_sm.toml.
+# It usually starts after the first sign-off has ended, so it takes more cores (IR_SIGNOFF_JOBS).
+IR_SIGNOFF_JOBS ?= 11
 signoff-ir-eco: ir_eco
-	signoff run signoff/tarifa_sm_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/tarifa_sm_eco
+	signoff run signoff/tarifa_sm_eco.toml -j $(IR_SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/tarifa_sm_eco
 
 # Layout picture of the ECO's database, the one handed off
 pictures-ir-eco: ir_eco
