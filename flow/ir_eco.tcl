@@ -14,6 +14,7 @@ read_db $::env(IR_START_DB)
 read_sdc $sdc(func)
 set_wire_model
 set_dont_use $place(dont_use)
+unset_dont_use $route(diode)
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
@@ -620,6 +621,21 @@ proc route_again {nets label} {
         close $report
     }
     if {$markers} { error "$label: the router left $markers violations, see $path" }
+
+    # Repair antennas on the new wires, as the ECO stage does
+    # The first try on the closure database left one net over the ratio (A_BIST_ADDR[7] of u_tstore.u_tmem[2],
+    # 301.7 on Metal3), since nothing repaired antennas after this reroute.
+    set round 0
+    while {[check_antennas] && $round < $route(antenna_rounds)} {
+        remove_fillers
+        repair_antennas $route(diode) -ratio_margin $route(antenna_margin)
+        filler_placement $route(fill)
+        global_connect
+        file delete $path
+        detailed_route {*}$arguments
+        incr round
+        puts "$label: antenna repair round $round"
+    }
 }
 route_again [dict keys $reroute] "IR ECO"
 step_done "detailed route"
