@@ -156,5 +156,35 @@ Each row is one run of the flow that decided something. Timing is at the slow co
      - 0
      - 1,013,940
      - 47,120
+   * - Closure run, ECO database
+     - d83b9a2 (RTL of 832e991)
+     - sign-off, extracted (run stopped in drc)
+     - -0.137
+     - -0.847
+     - met
+     - 0
+     - not finished
+     - 
+     - 
+   * - Release 1.0, final database
+     - 058dec4 (RTL of 832e991)
+     - global route, repaired
+     - -0.615
+     - -15.066
+     - -0.152
+     - 10 tiles, all in the south band
+     - 
+     - 
+     - 
+   * - Release 1.0, final database
+     - 058dec4 (RTL of 832e991)
+     - sign-off, extracted
+     - +0.116
+     - 0
+     - +0.056
+     - 0
+     - 0
+     - 1,023,808
+     - 47,683
 
-The records of the runs that decided something are the other files in this folder: the choice of ``LANES``, the scheduler loop, the first clock tree, the first routed probe, the first full pass and the ECO probe after it, the incremental ECO probes and the closure run. The global route of the first clock tree was stopped during its hold repair, with setup still at -0.967 ns on the read path into ``u_rbank[7].u_bank.rd_data``.
+The records of the runs that decided something are the other files in this folder: the choice of ``LANES``, the scheduler loop, the first clock tree, the first routed probe, the first full pass and the ECO probe after it, the incremental ECO probes, the closure run and release 1.0. The global route of the first clock tree was stopped during its hold repair, with setup still at -0.967 ns on the read path into ``u_rbank[7].u_bank.rd_data``.

@@ -4,17 +4,17 @@ tarifa_sm,bench_map_cycles,2078
 tarifa_sm,bench_score_cycles,4106
 tarifa_sm,bench_virus_end_ns,132475
 tarifa_sm,bench_virus_start_ns,104099
-tarifa_sm,cell_area_um2,987418
+tarifa_sm,cell_area_um2,1.02381e+06
 tarifa_sm,core_area_um2,3.35285e+06
 tarifa_sm,die_area_um2,3.45488e+06
-tarifa_sm,excepted_endpoints,1330
+tarifa_sm,excepted_endpoints,1326
 tarifa_sm,exceptions,6
-tarifa_sm,hold_slack_ns,-0.074509
+tarifa_sm,hold_slack_ns,0.056271
 tarifa_sm,map_cycles_at_4_lanes,1039
 tarifa_sm,max_delays_ns,7.14
 tarifa_sm,period_ns,7.143
-tarifa_sm,power_mw,122.346
-tarifa_sm,setup_slack_ns,-0.501061
-tarifa_sm,synth_cells,35106
-tarifa_sm,timed_endpoints,38799
-tarifa_sm,wire_length_um,4.43359e+06
+tarifa_sm,power_mw,124.132
+tarifa_sm,setup_slack_ns,0.116365
+tarifa_sm,synth_cells,35397
+tarifa_sm,timed_endpoints,38797
+tarifa_sm,wire_length_um,4.61358e+06
