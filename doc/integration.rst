@@ -3,7 +3,7 @@ Tarifa-SM chip integration
 
 Tarifa-SM is one flat hard block, ``tarifa_sm``, in IHP SG13G2. It runs at 140 MHz on ``clk``, with an AXI4-Lite control port on ``ctrl_clk`` at 70 MHz, and holds twelve SRAM macros. It sits between the image front end to the north and the fabric to the south. This guide gives you what you need to place it on the chip, feed its supplies and clocks, and test it. The ports, registers and result words are defined in the Tarifa-SM interface guide, and the function in the Tarifa-SM specification.
 
-Unless a figure names another source, it comes from the first full pass, which is the whole sign-off run of the routed design built by the flow of commit 568faed from the RTL frozen at commit 832e991 (run record "First full pass: routed design and the whole sign-off"). That database is not signed off, so the figures will be replaced by those of the release run.
+Unless a figure names another source, it comes from the release run (run record "Release 1.0: whole sign-off of both configurations"): the database handed to you is the IR ECO's database (IR ECO of commit 8390a0e) built on the final database of the flow of commit 058dec4 from the RTL frozen at commit 832e991, and the figures are those of its whole sign-off and own checks. That database is not signed off: sign-off's electrical check finds slew and capacitance over the limits on four nets (see What is left open).
 
 Outline and pins
 ----------------
@@ -12,7 +12,7 @@ The die is 3,685.44 x 937.44 um (3.455 mm2). The core is 3,665.28 x 914.76 um, i
 
 Signal pins lie on three edges. The pixel port faces the front end on the north edge, and the template, result and control ports, the clocks and the resets face the fabric on the south edge, all on Metal2. The test port is on the west edge, on Metal3. The east edge has no pins. The supply pins are tap pads inside the outline (see Power).
 
-The tables below are generated from the final DEF of the first full pass. Positions are pin centres in micrometres from the die's south-west corner. A bus is one row, with the position of its first and last bit.
+The tables below are generated from the final DEF of the release run; the IR ECO keeps every pin where it is. Positions are pin centres in micrometres from the die's south-west corner. A bus is one row, with the position of its first and last bit.
 
 .. include:: integration_pins.rst
 
@@ -74,32 +74,32 @@ Your horizontal TopMetal2 straps cross the block at mid-height and must land on 
 IR drop
 ~~~~~~~
 
-The drops of the chip's grid and of the block's grid add, so the 2% limit at 1.25 times the virus power is shared between them. The block's sign-off measured its own static drop at the virus power of 122.35 mW (the final netlist's virus run, extracted parasitics, typical corner), with each rail held ideal at its five pads. Static drop is linear in current, so the figures at 1.25 times that power below are scaled from the measured ones, not measured.
+The drops of the chip's grid and of the block's grid add, so the 2% limit at 1.25 times the virus power is shared between them. The block's sign-off measured its own static drop at the virus power of 124.20 mW (the virus run on the IR ECO's netlist, extracted parasitics, typical corner), with each rail held ideal at its five pads. Static drop is linear in current, so the figures at 1.25 times that power below are scaled from the measured ones, not measured.
 
 .. list-table::
    :header-rows: 1
 
    * - Rail
-     - Measured at 122.35 mW
-     - Scaled to 152.94 mW (1.25 times)
+     - Measured at 124.20 mW
+     - Scaled to 155.25 mW (1.25 times)
      - Left to the chip of 24.0 mV (2%)
    * - ``VDD``
-     - 8.70 mV (0.72%)
-     - 10.9 mV (0.91%)
-     - 13.1 mV (1.09%)
+     - 6.96 mV (0.58%)
+     - 8.70 mV (0.73%)
+     - 15.3 mV (1.28%)
    * - ``VSS``
-     - 8.45 mV (0.70%)
-     - 10.6 mV (0.88%)
-     - 13.4 mV (1.12%)
+     - 7.24 mV (0.60%)
+     - 9.05 mV (0.75%)
+     - 14.9 mV (1.25%)
 
-Your grid must therefore deliver the block's current at 1.25 times the virus power, about 127 mA a rail, with at most 13.1 mV of drop on ``VDD`` and 13.4 mV on ``VSS`` to every pad. The figures assume that the five pads of a rail sit at one voltage. The worst nodes lie in the south band near the pin gap, at about (1,610, 136) um. The IR drop map shows the node voltages of both rails at the virus power.
+Your grid must therefore deliver the block's current at 1.25 times the virus power, about 129 mA a rail, with at most 15.3 mV of drop on ``VDD`` and 14.9 mV on ``VSS`` to every pad. The figures assume that the five pads of a rail sit at one voltage. The worst nodes lie south of the centre gap, at about (1,530, 230) um on ``VSS`` and (1,310, 416) um on ``VDD``. The IR drop map shows the node voltages of both rails at the virus power.
 
 Clocks
 ------
 
 ``clk`` enters at the centre of the south edge, and ``ctrl_clk`` beside it. ``ctrl_clk`` is divided from ``clk`` by your clock unit, outside the block. Its rising edges must fall on every second rising edge of ``clk`` and reach the pin 0 to 0.5 ns after ``clk`` at every corner. Control crosses between the two clocks without synchronizers, timed as synchronous paths, and the constraints of both modes model this window as a source latency of 0 to 0.5 ns on ``ctrl_clk``. A wider window is not covered by the block's timing.
 
-The block has its own clock trees, and the ``ctrl_clk`` tree is matched to the ``clk`` tree. The table gives the delay from each clock pin to the block's sinks, SRAM clock pins included. Because the port budgets count from the mean arrival at the block's registers, balance your registers that talk to the block to the clock pin plus the mean. The figures come from ``make check-clock`` in the first full pass, on the flow's own extraction, with the ``ctrl_clk`` source latency removed. The slow corner is 1.08 V and 125 C, the typical 1.20 V and 25 C, and the fast 1.32 V and -40 C.
+The block has its own clock trees, and the ``ctrl_clk`` tree is matched to the ``clk`` tree. The table gives the delay from each clock pin to the block's sinks, SRAM clock pins included. Because the port budgets count from the mean arrival at the block's registers, balance your registers that talk to the block to the clock pin plus the mean. The figures come from ``make check-clock-ir-eco`` on the IR ECO's database in the release run, on the flow's own extraction, with the ``ctrl_clk`` source latency removed. The slow corner is 1.08 V and 125 C, the typical 1.20 V and 25 C, and the fast 1.32 V and -40 C.
 
 .. list-table::
    :header-rows: 1
@@ -113,55 +113,48 @@ The block has its own clock trees, and the ``ctrl_clk`` tree is matched to the `
      - Skew (ns)
    * - ``clk``
      - slow
-     - 8,779
-     - 2.073
-     - 2.461
-     - 2.850
-     - 0.777
+     - 8,777
+     - 2.276
+     - 2.498
+     - 2.798
+     - 0.521
    * - ``clk``
      - typical
-     - 8,779
-     - 1.367
-     - 1.606
-     - 1.902
-     - 0.535
+     - 8,777
+     - 1.494
+     - 1.630
+     - 1.915
+     - 0.421
    * - ``clk``
      - fast
-     - 8,779
-     - 0.950
-     - 1.115
-     - 1.367
-     - 0.416
+     - 8,777
+     - 1.028
+     - 1.131
+     - 1.427
+     - 0.399
    * - ``ctrl_clk``
      - slow
      - 89
-     - 2.450
-     - 2.470
-     - 2.482
-     - 0.032
+     - 2.585
+     - 2.612
+     - 2.632
+     - 0.046
    * - ``ctrl_clk``
      - typical
      - 89
-     - 1.552
-     - 1.572
-     - 1.581
-     - 0.029
+     - 1.644
+     - 1.661
+     - 1.675
+     - 0.031
    * - ``ctrl_clk``
      - fast
      - 89
-     - 1.055
-     - 1.063
-     - 1.068
-     - 0.013
-   * - Both, release database
-     - every corner
-     - not yet measured
-     - to be filled from the release run
-     - to be filled from the release run
-     - to be filled from the release run
-     - to be filled from the release run
+     - 1.109
+     - 1.121
+     - 1.130
+     - 0.021
 
-The ``clk`` skew at the slow corner is over the specification's 0.6 ns, because the SRAM clock pins arrive last (2.486 to 2.850 ns). Note that the check of the first full pass counted antenna diodes on clock nets as sinks, and the earliest ``clk`` arrival at every corner is such a diode (``ANTENNA_388``), so the earliest, mean and skew figures of ``clk`` include them. The latest arrival is an SRAM clock pin (``u_rbank[5]``) at every corner.
+The ``clk`` sinks include the 24 SRAM clock pins, which arrive at 2.352 to 2.776 ns at slow, 1.518 to 1.902 ns at typical and 1.065 to 1.417 ns at fast. The skew and insertion limits of the specification (0.6 ns and 3.0 ns) are met at every corner. The ``ctrl_clk`` mean arrives 0.113 ns after the ``clk`` mean at slow, 0.030 ns at typical and 0.010 ns before it at fast. Sign-off's own clock checks on the same database give a clock pin slew of at most 91 ps at typical against 150 ps.
 
 In scan shift both clock ports carry the 25 MHz shift clock (40 ns) from your test controller, with ``ctrl_clk`` again 0 to 0.5 ns after ``clk``.
 
@@ -203,7 +196,7 @@ Every flop is a scan flop, and every clock gate (``sg13g2_slgcp_1``) takes ``tes
    * - ``test_so[7:0]``
      - Chain outputs, chain i ends at ``test_so[i]``
 
-The eight chains were stitched after placement in the first full pass. Chain 0 holds 1,106 flops and chains 1 to 7 hold 1,105 each, 8,841 in all. Chain 0 passes from the ``clk`` tree to the ``ctrl_clk`` tree through the lockup latch ``scan_lockup_0``, which adds no shift cycle. To shift, you set ``test_mode`` and ``test_se`` to 1, hold ``rst_n`` and ``ctrl_rst_n`` high, and drive both clock ports at 25 MHz. The scan shift simulation on the final netlist of the first full pass flushed all eight chains at these lengths, with ``ctrl_clk`` 0.3 ns after ``clk``, and saw no macro enable high while ``test_se`` was 1.
+The eight chains are stitched after placement. Chain 0 holds 1,106 flops and chains 1 to 7 hold 1,105 each, 8,841 in all. Chain 0 passes from the ``clk`` tree to the ``ctrl_clk`` tree through the lockup latch ``scan_lockup_0``, which adds no shift cycle. To shift, you set ``test_mode`` and ``test_se`` to 1, hold ``rst_n`` and ``ctrl_rst_n`` high, and drive both clock ports at 25 MHz. The scan shift simulation on the netlist of the IR ECO's database in the release run flushed all eight chains at these lengths, with ``ctrl_clk`` 0.3 ns after ``clk``, and saw no macro enable high while ``test_se`` was 1.
 
 The block is timed in two modes only, ``func`` and ``shift``. A capture cycle (``test_mode`` 1, ``test_se`` 0) has no constraints of its own and was not timed, and no test patterns come with the block.
 
@@ -232,12 +225,12 @@ BIST runs March C- on all twelve SRAM macros at once, at the core clock in funct
      - [7:0] response banks 0 to 7, [11:8] template macros 0 to 3
      - One flag for each macro that failed.
 
-The core accepts a start only when it is idle, with no window beat held, no scoring, no result word waiting, no template set partly loaded and no BIST running. It refuses every start while it is in reset. An accepted run keeps the pixel, template and result ports closed for exactly 5,130 core cycles (36.6 us at 140 MHz). Afterwards both template sets and the map are empty, so you must load a template set again before the next window. In the first full pass the BIST fault simulation on the final netlist flagged exactly the faulty macros in each of its four runs.
+The core accepts a start only when it is idle, with no window beat held, no scoring, no result word waiting, no template set partly loaded and no BIST running. It refuses every start while it is in reset. An accepted run keeps the pixel, template and result ports closed for exactly 5,130 core cycles (36.6 us at 140 MHz). Afterwards both template sets and the map are empty, so you must load a template set again before the next window. In the release run the BIST fault simulation on the netlist of the IR ECO's database flagged exactly the faulty macros in each of its four runs.
 
 Views
 -----
 
-``make views`` writes the hand-off views into ``build/views/``. The first full pass wrote only the GDS, the DEF, the netlist without supply pins and one SPEF from the flow's own extraction, so the other views come with the release run.
+``make views`` writes the hand-off views of the IR ECO's database into ``build/views/``, each Liberty and SPEF corner in an OpenROAD session of its own, and ``make check-views`` reads each view back in a fresh session and compares the Liberty's setup and clock-to-output arcs of named ports with the block's own timing at that corner. In the release run every view was written and read back, and the Liberty arcs agreed with the block's own timing within 0.7 ps over the 24 arcs compared at the three corners, against a tolerance of 5 ps. None of the views is kept in the repository: build them with ``make views``.
 
 .. list-table::
    :header-rows: 1
@@ -266,10 +259,12 @@ What is left to the chip
 
 The block's DRC ran the kit's main and well rules, which found nothing. The kit's extra rules were not run, and density was not checked. The block holds filler cells but no metal fill, so fill and the density rules are left to the chip's run on the assembled layout. LVS passed with the SRAMs as black boxes whose pins were compared.
 
-The first full pass also left these items open:
+What is left open
+-----------------
 
-* Setup misses by 0.501 ns at the slow corner in ``func`` on 31 endpoints.
-* Hold misses by up to 75 ps at SRAM inputs and on one scan path, in both modes.
-* Slew and capacitance over the limits, mostly at SRAM pins, and clock-pin slew at the typical corner on 6 pins.
-* 23 nets break an antenna rule.
-* ``clk`` skew over all sinks is 0.777 ns at the slow corner against 0.6 ns.
+The release run's sign-off of the database handed to you failed one check, electrical, on four nets; every other check of the sign-off and every own check passed:
+
+* Slew over the limit at the slow corner on the D pin of ``u_rbank[7].u_bank.macro_addr[2]`` (2.543 ns against 2.507, from an ``sg13g2_nand2_2`` about 800 um away) and on A_DIN[44] of ``u_rbank[5]``'s SRAM (0.6027 ns against the macro's 0.5952, from a hold delay cell about 340 um away).
+* Capacitance over the SRAM read data pins' 64 fF at the slow corner on A_DOUT[18] of ``u_tstore.u_tmem[1]`` (70.67 fF, 64.52 fF at typical) and A_DOUT[12] of ``u_rbank[0]`` (66.32 fF).
+
+Each is a small excess of a limit at a pin inside the block; setup and hold pass at every corner with these slews and loads included. An ECO on those nets is the next step; they are listed in the block's pending list.
