@@ -206,3 +206,8 @@ Own checks on the handed-off database (``make -k own-checks-ir-eco``)::
 
 The view check was shown to fail once, on the first full pass's views, on a Liberty copy with one setup value moved by 20 ps (commit 67d8a08).
 
+
+Pending list after the run
+--------------------------
+
+Neither sign-off had a row for what it failed, so both verdicts are SIGNOFF FAIL. After the run, signoff/pending got a row for each failing item with its figure and cause. ``signoff run --only electrical`` with those rows gave ``OPEN  electrical`` on both databases (``SIGNOFF PARTIAL``, as for any ``--only`` run). The two drc rows of the handed-off database were not checked by a run, since drc alone takes about 35 minutes. The row of the clock skew, which the closure run had left open, was removed: ``make check-clock`` passes at every corner on both databases.
