@@ -14,7 +14,7 @@ export FLOW_RTL
 # Synthesis follows the RTL files and their list, not the bench settings that share design.json.
 SOURCES := $(if $(FLOW_RTL),$(FLOW_RTL),$(RTL))
 
-.PHONY: all flow synth floorplan power place cts groute route eco final gds check-floorplan check-clock image pictures \
+.PHONY: all flow synth floorplan power place cts groute route eco electrical final gds check-floorplan check-clock image pictures \
     early signoff own-checks own-checks-ir-eco check-clock-ir-eco bist-fault-ir-eco scan-shift-ir-eco bist-fault-final scan-shift-final clean-flow FORCE
 
 all: flow
@@ -30,6 +30,7 @@ cts: $(BUILD)/cts/stamp
 groute: $(BUILD)/groute/stamp
 route: $(BUILD)/route/stamp
 eco: $(BUILD)/eco/stamp
+electrical: $(BUILD)/electrical/stamp
 final: $(BUILD)/final/stamp
 gds: $(BUILD)/gds/stamp
 
@@ -69,8 +70,13 @@ $(BUILD)/eco/stamp: $(BUILD)/route/stamp FORCE
 	@$(STAMP) $@ --log $(BUILD)/eco/eco.log \
 	    --inputs $< flow/eco.tcl flow/tree.tcl flow/extract.tcl $(SDC) $(SETUP) -- $(OPENROAD) flow/eco.tcl
 
-# The final database comes from the ECO stage, or from the routed stage with FINAL_FROM=route
-FINAL_FROM ?= eco
+# Buffer the nets whose slew or load is near a limit on extracted wires (flow/electrical.tcl)
+$(BUILD)/electrical/stamp: $(BUILD)/eco/stamp FORCE
+	@$(STAMP) $@ --log $(BUILD)/electrical/electrical.log \
+	    --inputs $< flow/electrical.tcl flow/extract.tcl $(SDC) $(SETUP) -- $(OPENROAD) flow/electrical.tcl
+
+# The final database comes from the electrical ECO, or from an earlier stage with FINAL_FROM=eco or route
+FINAL_FROM ?= electrical
 $(BUILD)/final/stamp: $(BUILD)/$(FINAL_FROM)/stamp FORCE
 	@FINAL_FROM=$(FINAL_FROM) $(STAMP) $@ --log $(BUILD)/final/final.log --value $(FINAL_FROM) \
 	    --inputs $< flow/finish.tcl $(SDC) $(SETUP) -- $(OPENROAD) flow/finish.tcl

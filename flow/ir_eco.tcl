@@ -37,6 +37,8 @@ set ir(clock_spacing) 6.0
 set ir(clock_reach) 24.0
 set ir(tolerance) 0.005
 set ir(bucket) 10000
+# Every new shape's edges lie on this grid (dbu): TopMetal1's rule grid is 5 nm.
+set ir(grid) 10
 set arguments [list -droute_end_iter $route(detail_iterations) -output_drc [file join $out drc.rpt] -verbose 1]
 
 # Log slack to the log and the ECO's slack record
@@ -355,7 +357,10 @@ foreach name {VDD VSS} {
                     set y0 [expr {min($y0, $other0)}]
                     set y1 [expr {max($y1, $other1)}]
                 }
-                dict set spans $x [list [expr {max($y0, [$core yMin])}] [expr {min($y1, [$core yMax])}]]
+                # Strap ends sit on the manufacturing grid: the release run's ends at hot box edges were off it.
+                set y0 [expr {max($y0, [$core yMin])}]
+                set y1 [expr {min($y1, [$core yMax])}]
+                dict set spans $x [list [expr {$y0 - $y0 % $ir(grid)}] [expr {$y1 + (-$y1) % $ir(grid)}]]
             }
         }
     }
@@ -380,12 +385,31 @@ foreach name {VDD VSS} {
         }
     }
 
+    # Tell whether a strap of the rail covers x from ya to yb
+    # A new strap covers its own span only. The release run's ECO put one stack past the end of a new strap,
+    # where its TopMetal1 pad stood alone, 1.26 um long (TM1.a).
+    set strap_spans [dict create]
+    foreach x $new { dict set strap_spans $x [dict get $spans $x] }
+    proc on_strap {x ya yb} {
+        upvar 1 strap_spans strap_spans
+        if {![dict exists $strap_spans $x]} { return 1 }
+        lassign [dict get $strap_spans $x] y0 y1
+        return [expr {$ya >= $y0 && $yb <= $y1}]
+    }
+    set stack_reach 0
+    foreach part [[lindex $stack end] getBoxes] {
+        if {[[$part getTechLayer] getName] eq "TopMetal1"} {
+            set stack_reach [expr {max($stack_reach, abs([$part yMin]), abs([$part yMax]))}]
+        }
+    }
+
     # Stack down to the rails in each box where the tracks allow
     foreach x $new {
         foreach rect $grid($name,rails) {
             lassign $rect rx0 ry0 rx1 ry1
             set y [expr {($ry0 + $ry1) / 2}]
             if {$rx0 > $x - $half || $rx1 < $x + $half || [dict exists $grid($name,stacks) [list $x $y]]} continue
+            if {![on_strap $x [expr {$y - $stack_reach}] [expr {$y + $stack_reach}]]} continue
             set inside 0
             foreach box $boxes {
                 lassign $box bx0 by0 bx1 by1
@@ -446,6 +470,8 @@ foreach name {VDD VSS} {
                 }
             }
             if {!$inside} continue
+            if {![on_strap $left [expr {$y - $height}] [expr {$y + $height}]] || \
+                ![on_strap $right [expr {$y - $height}] [expr {$y + $height}]]} continue
             dict set laid $left,$y 1
             set segment [list [expr {$left - $half}] [expr {$y - $height}] \
                 [expr {$right + $half}] [expr {$y + $height}]]
