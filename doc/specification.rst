@@ -323,7 +323,7 @@ On the first full pass the worst drop was 8.70 mV on VDD and 8.45 mV on VSS, so 
 Changes
 ~~~~~~~
 
-Over each box, the ECO puts two TopMetal1 straps of the box's rail into every gap between that rail's TopMetal1 straps, so the box has three times the straps it had. Each new strap runs from the box to the taps' row at mid-height and is joined to every Metal5 strap of its rail that it crosses. Within 10 um of the box, via stacks join the new straps to the Metal1 rails, and Metal5 segments on rails of the same net join neighbouring straps. A stack or segment goes only where the tracks are free, or where at most two signal nets, each with at least 0.15 ns of setup slack and 0.05 ns of hold slack, can be routed again. A strong leaf buffer of a clock tree (``sg13g2_buf_8`` or ``sg13g2_buf_16``) in a box that has another strong clock buffer within 6 um moves up to 24 um, to a place clear of the others, with its connections unchanged. Only the nets that a stack blocks and the nets of the moved buffers are routed again. Antenna faults on the rerouted nets are then repaired with diodes, as after detailed routing, in up to three rounds.
+Over each box, the ECO puts two TopMetal1 straps of the box's rail into every gap between that rail's TopMetal1 straps, so the box has three times the straps it had. Each new strap runs from the box to the taps' row at mid-height and is joined to every Metal5 strap of its rail that it crosses. Within 10 um of the box, via stacks join the new straps to the Metal1 rails, and Metal5 segments on rails of the same net join neighbouring straps. A stack or segment goes only where the tracks are free, or where at most two signal nets, each with at least 0.15 ns of setup slack and 0.05 ns of hold slack, can be routed again. A strong leaf buffer of a clock tree (``sg13g2_buf_8`` or ``sg13g2_buf_16``) in a box that has another strong clock buffer within 6 um moves up to 24 um, to a place clear of the others, with its connections unchanged. Only the nets that a stack blocks and the nets of the moved buffers are routed again. Antenna faults on the rerouted nets are then repaired with diodes, as after detailed routing, in up to three rounds. Every new shape's edges lie on a 10 nm grid, twice the kit's TopMetal1 drawing grid, and a stack or a segment's via goes on a new strap only where the strap covers the via's whole TopMetal1 pad; the release run's ECO broke both rules (run record "Electrical ECO and IR ECO grid: the two classes that release 1.0 left open").
 
 Targets
 ~~~~~~~
