@@ -36,22 +36,22 @@ The plan was reviewed by reading, before any design work, for faults in ordinary
      - serious
      - ``ctrl_clk`` reaches its pin 0.1 to 0.45 ns after ``clk``, so a core status flop that feeds a control register misses hold at the chip although the block passes alone.
      - The SDC gives ``ctrl_clk`` a source latency of 0 to 0.5 ns, and the integration notes state the tolerance.
-     - Sign-off check ``slack`` in ``func`` and ``shift`` at the slow, typical and fast corners, with the SDC's ``ctrl_clk`` source latency of 0 to 0.5 ns, and the ``sdc`` check. In the release run both pass on the final database: setup at +0.116 ns and hold at +0.056 ns are the worst of all paths, those between ``clk`` and ``ctrl_clk`` included. The bench runs ``ctrl_clk`` 0 to 500 ps late (``+ctrl_skew_ps``).
+     - Sign-off check ``slack`` in ``func`` and ``shift`` at the slow, typical and fast corners, with the SDC's ``ctrl_clk`` source latency of 0 to 0.5 ns, and the ``sdc`` check. In the second release run (run record "Release 1.0, second run: both configurations after the electrical ECO") both pass on the final database: setup at +0.072 ns and hold at +0.058 ns are the worst of all paths, those between ``clk`` and ``ctrl_clk`` included. The bench runs ``ctrl_clk`` 0 to 500 ps late (``+ctrl_skew_ps``).
    * - DR-6
      - serious
      - Clocking the SRAMs 0.3 to 0.4 ns early, on top of the register spread, gives 0.7 ns of skew over all sinks.
      - No planned SRAM clock offset; A_CLK and A_BIST_CLK on the leaf of the macro's own registers; input hold closed with delay cells.
-     - ``make check-clock`` measures skew and insertion over all sinks, SRAM clock pins included, at every corner, and the sign-off check ``slack`` gives hold at every corner. In the release run both pass on the final database: ``clk`` skew 0.521, 0.420 and 0.399 ns at slow, typical and fast, insertion 2.795 ns at slow, SRAM clock pins at 2.361 to 2.774 ns against a mean of 2.496 ns, and hold at +0.056 ns or more. The SRAMs are not clocked early on purpose, but each has its own clock buffer one level above its collar's leaf (run record "Closure run: every class of the first pass at its cause").
+     - ``make check-clock`` measures skew and insertion over all sinks, SRAM clock pins included, at every corner, and the sign-off check ``slack`` gives hold at every corner. In the second release run both pass on the final database: ``clk`` skew 0.508, 0.437 and 0.413 ns at slow, typical and fast, insertion 2.797 ns at slow, SRAM clock pins at 2.354 to 2.771 ns against a mean of 2.491 ns, and hold at +0.058 ns or more. The SRAMs are not clocked early on purpose, but each has its own clock buffer one level above its collar's leaf (run record "Closure run: every class of the first pass at its cause").
    * - DR-7
      - serious
      - With the spine at mid-height the south band holds the result unit, scheduler, control, BIST and eight collars, 75 to 100% full, and is also the channel.
      - The result unit sits in the centre gap with the accumulators and keeps only three candidate rows, and the spine height is set from the unit areas of the first synthesis.
-     - ``make check-floorplan`` holds each band's density to 85% and the north and south bands within 1.35 times of each other, and passes in the release run. The global-route stage prints the overflowing tiles: 4 before repair and 10 after, all in the south band, which the routed stage's second global route cleared to 0; no check fails on them, and the sign-off check ``routing`` passes with 0 router violations.
+     - ``make check-floorplan`` holds each band's density to 85% and the north and south bands within 1.35 times of each other, and passes in the second release run. The global-route stage prints the overflowing tiles: 4 before repair and 10 after, all in the south band, which the routed stage's second global route cleared to 0; no check fails on them, and the sign-off check ``routing`` passes with 0 router violations.
    * - DR-8
      - minor
      - Hold on A_DIN and A_BIST_DIN is 1.08 ns at slow, not 0.85 ns, and about 2,750 delay cells are missing from the area that fixes the outline.
      - The hold budget uses the DIN figures, BIST write data is shared per macro and delayed once, and about 1,500 hold cells are counted in the outline.
-     - Sign-off check ``slack`` for hold at every corner, which passes in the release run (+0.109 ns at slow). The cell count at RTL freeze is derived in the specification (Sizes and margins) and held by the sign-off goal ``die_area_um2``, which passes. The flow added 2,251 hold buffers at the clock tree, 9 at global route and 251 and 4 in the two ECO rounds (2,515 in all), well over the 1,500 counted; the design still fits the outline at 58.6% utilization, and no check compares the count with the outline's.
+     - Sign-off check ``slack`` for hold at every corner, which passes in the second release run (+0.124 ns at slow, +0.058 ns at fast). The cell count at RTL freeze is derived in the specification (Sizes and margins) and held by the sign-off goal ``die_area_um2``, which passes. In that run the flow added 2,251 hold buffers at the clock tree, 9 at global route and 261 and 19 in the two ECO rounds (2,540 in all), well over the 1,500 counted; the design still fits the outline at 58.6% utilization, and no check compares the count with the outline's.
    * - DR-9
      - minor
      - The cells take about 0.9 mm2, not 0.77, so a first floorplan of 3,630 x 905 um would sit near 58%.

@@ -3,7 +3,7 @@ Tarifa-SM chip integration
 
 Tarifa-SM is one flat hard block, ``tarifa_sm``, in IHP SG13G2. It runs at 140 MHz on ``clk``, with an AXI4-Lite control port on ``ctrl_clk`` at 70 MHz, and holds twelve SRAM macros. It sits between the image front end to the north and the fabric to the south. This guide gives you what you need to place it on the chip, feed its supplies and clocks, and test it. The ports, registers and result words are defined in the Tarifa-SM interface guide, and the function in the Tarifa-SM specification.
 
-Unless a figure names another source, it comes from the release run (run record "Release 1.0: whole sign-off of both configurations"): the database handed to you is the IR ECO's database (IR ECO of commit 8390a0e) built on the final database of the flow of commit 058dec4 from the RTL frozen at commit 832e991, and the figures are those of its whole sign-off and own checks. That database is not signed off: sign-off's electrical check finds slew and capacitance over the limits on four nets (see What is left open).
+Unless a figure names another source, it comes from the second release run (run record "Release 1.0, second run: both configurations after the electrical ECO"): the database handed to you is the IR ECO's database built on the final database of the flow of commit 9676aef from the RTL frozen at commit 832e991, every stage rebuilt from an empty build folder, and the figures are those of its whole sign-off and own checks. That database is signed off: its sign-off gave SIGNOFF PASS with nothing pending.
 
 Outline and pins
 ----------------
@@ -12,7 +12,7 @@ The die is 3,685.44 x 937.44 um (3.455 mm2). The core is 3,665.28 x 914.76 um, i
 
 Signal pins lie on three edges. The pixel port faces the front end on the north edge, and the template, result and control ports, the clocks and the resets face the fabric on the south edge, all on Metal2. The test port is on the west edge, on Metal3. The east edge has no pins. The supply pins are tap pads inside the outline (see Power).
 
-The tables below are generated from the final DEF of the release run; the IR ECO keeps every pin where it is. Positions are pin centres in micrometres from the die's south-west corner. A bus is one row, with the position of its first and last bit.
+The tables below are generated from the final DEF of the first release run, and the second gave the same pins; the IR ECO keeps every pin where it is. Positions are pin centres in micrometres from the die's south-west corner. A bus is one row, with the position of its first and last bit.
 
 .. include:: integration_pins.rst
 
@@ -84,22 +84,22 @@ The drops of the chip's grid and of the block's grid add, so the 2% limit at 1.2
      - Scaled to 155.25 mW (1.25 times)
      - Left to the chip of 24.0 mV (2%)
    * - ``VDD``
-     - 6.96 mV (0.58%)
-     - 8.70 mV (0.73%)
-     - 15.3 mV (1.28%)
+     - 7.00 mV (0.58%)
+     - 8.75 mV (0.73%)
+     - 15.2 mV (1.27%)
    * - ``VSS``
-     - 7.24 mV (0.60%)
-     - 9.05 mV (0.75%)
-     - 14.9 mV (1.25%)
+     - 7.21 mV (0.60%)
+     - 9.01 mV (0.75%)
+     - 15.0 mV (1.25%)
 
-Your grid must therefore deliver the block's current at 1.25 times the virus power, about 129 mA a rail, with at most 15.3 mV of drop on ``VDD`` and 14.9 mV on ``VSS`` to every pad. The figures assume that the five pads of a rail sit at one voltage. The worst nodes lie south of the centre gap, at about (1,530, 230) um on ``VSS`` and (1,310, 416) um on ``VDD``. The IR drop map shows the node voltages of both rails at the virus power.
+Your grid must therefore deliver the block's current at 1.25 times the virus power, about 129 mA a rail, with at most 15.2 mV of drop on ``VDD`` and 15.0 mV on ``VSS`` to every pad. The figures assume that the five pads of a rail sit at one voltage. The worst nodes lie south of the centre gap, at about (1,530, 230) um on ``VSS`` and (1,385, 521) um on ``VDD``. The IR drop map shows the node voltages of both rails at the virus power.
 
 Clocks
 ------
 
 ``clk`` enters at the centre of the south edge, and ``ctrl_clk`` beside it. ``ctrl_clk`` is divided from ``clk`` by your clock unit, outside the block. Its rising edges must fall on every second rising edge of ``clk`` and reach the pin 0 to 0.5 ns after ``clk`` at every corner. Control crosses between the two clocks without synchronizers, timed as synchronous paths, and the constraints of both modes model this window as a source latency of 0 to 0.5 ns on ``ctrl_clk``. A wider window is not covered by the block's timing.
 
-The block has its own clock trees, and the ``ctrl_clk`` tree is matched to the ``clk`` tree. The table gives the delay from each clock pin to the block's sinks, SRAM clock pins included. Because the port budgets count from the mean arrival at the block's registers, balance your registers that talk to the block to the clock pin plus the mean. The figures come from ``make check-clock-ir-eco`` on the IR ECO's database in the release run, on the flow's own extraction, with the ``ctrl_clk`` source latency removed. The slow corner is 1.08 V and 125 C, the typical 1.20 V and 25 C, and the fast 1.32 V and -40 C.
+The block has its own clock trees, and the ``ctrl_clk`` tree is matched to the ``clk`` tree. The table gives the delay from each clock pin to the block's sinks, SRAM clock pins included. Because the port budgets count from the mean arrival at the block's registers, balance your registers that talk to the block to the clock pin plus the mean. The figures come from ``make check-clock-ir-eco`` on the IR ECO's database in the second release run, on the flow's own extraction, with the ``ctrl_clk`` source latency removed. The slow corner is 1.08 V and 125 C, the typical 1.20 V and 25 C, and the fast 1.32 V and -40 C.
 
 .. list-table::
    :header-rows: 1
@@ -114,47 +114,47 @@ The block has its own clock trees, and the ``ctrl_clk`` tree is matched to the `
    * - ``clk``
      - slow
      - 8,777
-     - 2.276
-     - 2.498
-     - 2.798
-     - 0.521
+     - 2.292
+     - 2.494
+     - 2.800
+     - 0.508
    * - ``clk``
      - typical
      - 8,777
-     - 1.494
-     - 1.630
-     - 1.915
-     - 0.421
+     - 1.484
+     - 1.627
+     - 1.922
+     - 0.437
    * - ``clk``
      - fast
      - 8,777
-     - 1.028
-     - 1.131
-     - 1.427
-     - 0.399
+     - 1.020
+     - 1.128
+     - 1.434
+     - 0.414
    * - ``ctrl_clk``
      - slow
      - 89
-     - 2.585
-     - 2.612
-     - 2.632
-     - 0.046
+     - 2.579
+     - 2.605
+     - 2.626
+     - 0.047
    * - ``ctrl_clk``
      - typical
      - 89
-     - 1.644
-     - 1.661
-     - 1.675
-     - 0.031
+     - 1.640
+     - 1.657
+     - 1.672
+     - 0.032
    * - ``ctrl_clk``
      - fast
      - 89
-     - 1.109
-     - 1.121
-     - 1.130
-     - 0.021
+     - 1.106
+     - 1.119
+     - 1.128
+     - 0.022
 
-The ``clk`` sinks include the 24 SRAM clock pins, which arrive at 2.352 to 2.776 ns at slow, 1.518 to 1.902 ns at typical and 1.065 to 1.417 ns at fast. The skew and insertion limits of the specification (0.6 ns and 3.0 ns) are met at every corner. The ``ctrl_clk`` mean arrives 0.113 ns after the ``clk`` mean at slow, 0.030 ns at typical and 0.010 ns before it at fast. Sign-off's own clock checks on the same database give a clock pin slew of at most 91 ps at typical against 150 ps.
+The ``clk`` sinks include the 24 SRAM clock pins, which arrive at 2.345 to 2.774 ns at slow, 1.514 to 1.900 ns at typical and 1.063 to 1.415 ns at fast. The skew and insertion limits of the specification (0.6 ns and 3.0 ns) are met at every corner. The ``ctrl_clk`` mean arrives 0.112 ns after the ``clk`` mean at slow, 0.030 ns at typical and 0.010 ns before it at fast. Sign-off's own clock checks on the same database give a clock pin slew of at most 114 ps at typical against 150 ps.
 
 In scan shift both clock ports carry the 25 MHz shift clock (40 ns) from your test controller, with ``ctrl_clk`` again 0 to 0.5 ns after ``clk``.
 
@@ -230,7 +230,7 @@ The core accepts a start only when it is idle, with no window beat held, no scor
 Views
 -----
 
-``make views`` writes the hand-off views of the IR ECO's database into ``build/views/``, each Liberty and SPEF corner in an OpenROAD session of its own, and ``make check-views`` reads each view back in a fresh session and compares the Liberty's setup and clock-to-output arcs of named ports with the block's own timing at that corner. In the release run every view was written and read back, and the Liberty arcs agreed with the block's own timing within 0.7 ps over the 24 arcs compared at the three corners, against a tolerance of 5 ps. None of the views is kept in the repository: build them with ``make views``.
+``make views`` writes the hand-off views of the IR ECO's database into ``build/views/``, each Liberty and SPEF corner in an OpenROAD session of its own, and ``make check-views`` reads each view back in a fresh session and compares the Liberty's setup and clock-to-output arcs of named ports with the block's own timing at that corner. In the second release run every view was written and read back, and the Liberty arcs agreed with the block's own timing within 0.8 ps over the 24 arcs compared at the three corners, against a tolerance of 5 ps. None of the views is kept in the repository: build them with ``make views``.
 
 .. list-table::
    :header-rows: 1
@@ -262,9 +262,4 @@ The block's DRC ran the kit's main and well rules, which found nothing. The kit'
 What is left open
 -----------------
 
-The release run's sign-off of the database handed to you failed one check, electrical, on four nets; every other check of the sign-off and every own check passed:
-
-* Slew over the limit at the slow corner on the D pin of ``u_rbank[7].u_bank.macro_addr[2]`` (2.543 ns against 2.507, from an ``sg13g2_nand2_2`` about 800 um away) and on A_DIN[44] of ``u_rbank[5]``'s SRAM (0.6027 ns against the macro's 0.5952, from a hold delay cell about 340 um away).
-* Capacitance over the SRAM read data pins' 64 fF at the slow corner on A_DOUT[18] of ``u_tstore.u_tmem[1]`` (70.67 fF, 64.52 fF at typical) and A_DOUT[12] of ``u_rbank[0]`` (66.32 fF).
-
-Each is a small excess of a limit at a pin inside the block; setup and hold pass at every corner with these slews and loads included. An ECO on those nets is the next step; they are listed in the block's pending list.
+Nothing of the block's sign-off: the second release run's sign-off of the database handed to you passed every check, with an empty pending list, and every own check passed. The first release run had failed the electrical check on four nets and DRC on the IR ECO's new TopMetal1 shapes; the electrical ECO stage and the IR ECO's grid rules closed both (run record "Electrical ECO and IR ECO grid: the two classes that release 1.0 left open"). What the block leaves to the chip is listed above.

@@ -347,6 +347,6 @@ Targets
      - as measured
      - none more than 5 ps worse than before the ECO
 
-The taps, their pads and TopMetal2 are the chip's, so the drop from each pad out along the strap under it stays as it is, and the ECO can only lower the resistance between the pads and the hot spots. On the first full pass's database the ECO gave 7.38 mV on VDD and 7.25 mV on VSS at the same virus power. The target of 7.5 mV asks for 14% less drop than the first pass on VDD and 11% less on VSS, and leaves about 0.1 mV for the placement and power of a rebuilt database. Sign-off gives the worse of the two rails as one figure, so one bound of 7.5 mV holds both. In the release run (run record "Release 1.0: whole sign-off of both configurations") the final database dropped 8.16 mV on VDD and 8.34 mV on VSS, and the ECO's database 6.96 mV and 7.24 mV.
+The taps, their pads and TopMetal2 are the chip's, so the drop from each pad out along the strap under it stays as it is, and the ECO can only lower the resistance between the pads and the hot spots. On the first full pass's database the ECO gave 7.38 mV on VDD and 7.25 mV on VSS at the same virus power. The target of 7.5 mV asks for 14% less drop than the first pass on VDD and 11% less on VSS, and leaves about 0.1 mV for the placement and power of a rebuilt database. Sign-off gives the worse of the two rails as one figure, so one bound of 7.5 mV holds both. In the release run (run record "Release 1.0: whole sign-off of both configurations") the final database dropped 8.16 mV on VDD and 8.34 mV on VSS, and the ECO's database 6.96 mV and 7.24 mV. In the second release run (run record "Release 1.0, second run: both configurations after the electrical ECO") the final database dropped 8.16 mV on VDD and 8.32 mV on VSS, and the ECO's database 7.00 mV and 7.21 mV.
 
 Every timing target of this specification holds for the ECO's database as for the block, and the ECO gives none of them up. The ECO times its database with the flow's extraction at the slow and fast corners, in the functional mode, against its start. The scheduler loop's budget of 70% of the period applies at placement, so there the loop is held to the full period, as sign-off holds it. An endpoint that the ECO made worse is repaired on the extracted wires by sizing, with every cell held but the ones on that endpoint's worst path, and the ECO fails if it misses a target in the table. An endpoint that missed its limit before the ECO may end a little worse where the repair of a path that it shares made the others better.

@@ -1,5 +1,5 @@
 Electrical ECO and IR ECO grid: the two classes that release 1.0 left open
-=========================================================================
+==========================================================================
 
 Release 1.0 (run record "Release 1.0: whole sign-off of both configurations") failed sign-off's electrical check on both databases, and DRC on the IR ECO's database. This record traces each to its cause, gives the fix, and the runs that tried it.
 
@@ -64,4 +64,25 @@ The release run's IR ECO database failed DRC on 146 TopMetal1 markers (``topmeta
 - Off-grid: the ECO snapped a new strap's x to 10 nm, but took its ends from the hot boxes' edges and the tap row, unsnapped; the markers come in pairs, at both corners of a strap end, at y values such as 337.252 um. The ECO now rounds each strap's lower end down and upper end up to 10 nm.
 - TM1.a: a via stack's TopMetal1 pad (3.68 x 1.26 um) stood alone beyond a new strap's end. A stack went wherever a rail lay within 10 um of a hot box along x, while the strap over it spans only the boxes that it crosses; a pad past the strap's end is then narrower than the 1.64 um minimum. The ECO now puts a stack, or a Metal5 segment's via, on a new strap only where the strap covers the via's whole TopMetal1 pad.
 
-The fixed ECO ran on the release run's final database, with the release run's hot spots. An OpenROAD count of the TopMetal1 shapes on VDD and VSS found 73 rectangles with a coordinate off the 5 nm grid in the release run's IR ECO database and none in the new one (9,508 shapes). The new ECO placed 3 stacks and 2 Metal5 segments fewer than the release run's (200 and 134 stacks, 86 and 72 segments on VDD and VSS), rerouted 448 nets, left no antenna net, and made no endpoint worse than at its start. That count is not a DRC run; the kit's rules were run on the IR ECO's database of the run below.
+The fixed ECO ran on the release run's final database, with the release run's hot spots. An OpenROAD count of the TopMetal1 shapes on VDD and VSS found 73 rectangles with a coordinate off the 5 nm grid in the release run's IR ECO database and none in the new one (9,508 shapes). The new ECO placed 3 stacks and 2 Metal5 segments fewer than the release run's (200 and 134 stacks, 86 and 72 segments on VDD and VSS), rerouted 448 nets, left no antenna net, and made no endpoint worse than at its start. That count is not a DRC run; the kit's rules were run on the IR ECO's database of the second release run.
+
+Result in the second release run
+--------------------------------
+
+The second release run (run record "Release 1.0, second run: both configurations after the electrical ECO") built every stage from an empty folder with these fixes. On its own routed design the electrical ECO found 29 pins above 90% of a limit and 10 over it, added 28 buffers in round 1 and one in round 2, and left none above 90%. Sign-off's electrical check then passed on both databases (worst slew 0.5304 ns against 0.5952, worst load 57.39 fF against 64), and its DRC passed on the IR ECO's database with 0 markers. Both configurations gave SIGNOFF PASS.
+
+.. list-table:: Sign-off's electrical and DRC checks, both release runs
+   :header-rows: 1
+
+   * - Check
+     - First release run
+     - Second release run
+   * - electrical, final database
+     - fail: 3 slew and 3 capacitance pins over at slow, worst 70.67 fF against 64
+     - pass: 0 pins over at every corner
+   * - electrical, IR ECO database
+     - fail: the same pins
+     - pass: 0 pins over at every corner
+   * - drc, IR ECO database
+     - fail: 146 ``topmetal1_drw_Offgrid``, 1 ``TM1.a``
+     - pass: 0 markers

@@ -186,5 +186,35 @@ Each row is one run of the flow that decided something. Timing is at the slow co
      - 0
      - 1,023,808
      - 47,683
+   * - Electrical ECO probe, first version (buffers after drivers)
+     - 0780815 without the SRAM input rule, on the ECO database of 058dec4
+     - electrical ECO, flow's extraction
+     - -0.176
+     - 
+     - +0.029
+     - 
+     - 0
+     - 
+     - 
+   * - Release 1.0 second run, final database
+     - 9676aef (RTL of 832e991)
+     - sign-off, extracted
+     - +0.072
+     - 0
+     - +0.058
+     - 0
+     - 0
+     - 1,024,595
+     - 47,693
+   * - Release 1.0 second run, IR ECO database
+     - 9676aef (RTL of 832e991)
+     - sign-off, extracted
+     - +0.075
+     - 0
+     - +0.056
+     - 0
+     - 0
+     - 1,024,601
+     - 47,694
 
-The records of the runs that decided something are the other files in this folder: the choice of ``LANES``, the scheduler loop, the first clock tree, the first routed probe, the first full pass and the ECO probe after it, the incremental ECO probes, the closure run and release 1.0. The global route of the first clock tree was stopped during its hold repair, with setup still at -0.967 ns on the read path into ``u_rbank[7].u_bank.rd_data``.
+The records of the runs that decided something are the other files in this folder: the choice of ``LANES``, the scheduler loop, the first clock tree, the first routed probe, the first full pass and the ECO probe after it, the incremental ECO probes, the closure run, release 1.0, the electrical ECO and the IR ECO grid fix, and the second release run. The global route of the first clock tree was stopped during its hold repair, with setup still at -0.967 ns on the read path into ``u_rbank[7].u_bank.rd_data``.
