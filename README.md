@@ -62,6 +62,7 @@ Known weaknesses, not failures of a check:
 - The flow's own timing holds the scheduler loop to 70% of the period after placement, so its slack figures for scheduler paths are not sign-off's.
 - The detailed router at 8 threads did not repeat its result between the two release runs on equal inputs (the routed design timed at -0.814 and -0.910 ns on the flow's scaled extraction); figures of one run are not those of another, and the cause was not looked for.
 - The electrical ECO clears pins above 90% of a limit on the flow's extraction; sign-off's extraction read the failing pins of the first release run 0.2 to 1.5% above it, so the 10% share is the only margin, and no check holds a margin.
+- `flow/electrical.tcl` repeats two pieces of the other ECO scripts: its extraction procedure that of `flow/eco.tcl` (18 lines) and its check of the router's report that of `flow/ir_eco.tcl` (11 lines), as the `duplicates` command lists. Sharing them changes the inputs of the ECO stages, so it waits for the next full run.
 - The kit's extra DRC rules and the density rules were not run; fill is left to the chip. LVS treats the SRAMs as black boxes.
 - The mutant that survives (a response bank's `read_done` without reset) is argued unobservable in the verification plan; no test can see it.
 - The IR ECO placed 344 via stacks and 161 Metal5 segments and left out 2,803 stacks and 1,101 segments where the tracks were taken.
