@@ -11,7 +11,6 @@ set dbu [$block getDbUnitsPerMicron]
 set max_utilization [expr {100 * $cts(max_utilization)}]
 set cts(leaf_reach) 60
 set cts(macro_levels) 1
-set cts(macro_advance) 0.15
 set cts(macro_buffer) sg13g2_buf_8
 report_slack "Before the tree"
 

@@ -14,10 +14,12 @@ set max_utilization [expr {100 * $cts(max_utilization)}]
 set eco(rounds) [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 2}]
 set eco(setup_margin) 0.03
 set eco(hold_margin) 0.03
+set eco(hold_spare) 0.06
 
-# Trim only leaves far ahead of the latest sink
-# On the first pass's routed tree a window of 0.40 ns put 1,121 buffers on the early leaves.
-set cts(trim_window) 0.55
+# Speed up late leaves with the strongest buffer
+# On the release 1.1 run's routed tree the three scheduler queue gates' leaves, under nets of up to 1.9 mm,
+# arrived up to 0.99 ns later at the slow corner than their placement estimates, against 0.29 ns at the median.
+set cts(trim_strong) sg13g2_buf_16
 set arguments [list -droute_end_iter $route(detail_iterations) -output_drc [file join $out drc.rpt] -verbose 1]
 
 # Time on extracted parasitics
@@ -115,6 +117,49 @@ proc touched_nets {before} {
     return $touched
 }
 
+# Take out hold delay cells that extracted wires leave spare
+# Hold repair at the clock tree and at global route worked on estimates. A delay cell off the clock trees
+# (ctrl_clk's insertion match uses one) goes when the worst hold
+# slack through it, less its own delay, stays above the margin at both corners: the fast corner from the worst
+# slack over both and the fast delay, the slow corner from its own worst path and the slow delay. Each cell is
+# judged on the timing left by the ones taken out before it, in name order.
+proc remove_spare_hold_cells {margin} {
+    global floorplan
+    set names {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $floorplan(hold_cell)} { lappend names [$inst getName] }
+    }
+    set removed 0
+    foreach name [lsort $names] {
+        set output [get_pins $name/X]
+        set input [get_pins $name/A]
+        set slack [get_property $output slack_min]
+        if {![string is double -strict $slack] || $slack > 1e6} continue
+        set fast 0.0
+        set slow 0.0
+        foreach edge {rise fall} {
+            set fast [expr {max($fast, [get_property $output arrival_min_$edge] - [get_property $input arrival_min_$edge])}]
+            set slow [expr {max($slow, [get_property $output arrival_max_$edge] - [get_property $input arrival_max_$edge])}]
+        }
+        if {$slack - $fast < $margin} continue
+        set paths [find_timing_paths -through $output -path_delay min -corner slow -group_path_count 1]
+        if {![llength $paths]} continue
+        if {[get_property [lindex $paths 0] slack] - $slow < $margin} continue
+        # The resizer's remove_buffers refuses delay cells (RSZ-0097), so the sinks move to the input net here
+        set inst [[ord::get_db_block] findInst $name]
+        set feed [[$inst findITerm A] getNet]
+        set net [[$inst findITerm X] getNet]
+        if {$feed eq "NULL" || $net eq "NULL" || [llength [$net getBTerms]]} continue
+        if {[$feed getSigType] eq "CLOCK" || [$net getSigType] eq "CLOCK"} continue
+        set sinks [sinks_of $net]
+        odb::dbInst_destroy $inst
+        foreach iterm $sinks { $iterm connect $feed }
+        odb::dbNet_destroy $net
+        incr removed
+    }
+    puts "Removed $removed of [llength $names] hold delay cells with spare hold slack"
+}
+
 extract_wires "Routed"
 step_done "extraction"
 
@@ -133,10 +178,12 @@ for {set round 1} {$round <= $eco(rounds)} {incr round} {
     set guides [guide_map]
     global_route -start_incremental
 
-    # Trim the clock leaves on extracted wires
-    # The first pass had SRAM clock pins up to 0.39 ns after the mean arrival at the slow corner, from wires
-    # that the global routes had not shown.
-    trim_leaves eco$round {}
+    # Balance the clock leaves on extracted wires
+    # The clock-tree stage balanced on placement estimates. Late leaves get stronger buffers on their path,
+    # then the early ones, SRAM leaves too, get buf_2 stages shared up the branches as at the clock tree.
+    speed_up_late_leaves eco$round {}
+    balance_leaves clk eco$round {}
+    if {$round == 1} { remove_spare_hold_cells $eco(hold_spare) }
 
     # Repair slew, capacitance, setup and hold
     repair_nets $max_utilization

@@ -91,24 +91,30 @@ set cts(trim_buffer) sg13g2_buf_2
 set cts(trim_strong) sg13g2_buf_8
 
 # Gated branches
-# Leaf buffers of a gate's registers are buf_4, or buf_8 where a group spans more than 80 um. A gate drives
-# at most four leaf buffers, and beyond that one buf_16 beside it. A gate whose registers arrive more than
-# 0.25 ns after the median at the slow corner climbs its branch of the trunk.
+# Leaf buffers of a gate's registers are buf_4, or buf_8 where a group spans more than 80 um; no group spans
+# more than 150 um (half perimeter), since a buf_8 over 61 x 166 um gave edges of 218 ps at typical on the
+# release 1.1 run. Levels above them are cut within 400 um where that still halves the level. A gate drives at
+# most four leaf buffers within 100 um of it, and otherwise one buffer beside it, buf_16 for more than four.
+# A gate whose registers arrive more than 0.25 ns after the median at the slow corner climbs its branch of the
+# trunk.
 set cts(gated_leaf) sg13g2_buf_4
 set cts(gated_wide) sg13g2_buf_8
 set cts(gated_span) 80
+set cts(gated_reach) 150
+set cts(level_reach) 400
+set cts(gate_reach) 100
 set cts(gate_fanout) 4
 set cts(gated_strong) sg13g2_buf_16
 set cts(hoist_late) 0.25
 
 # Leaf balance
 # Registers are brought within 0.30 ns of the latest (99th percentile) at the slow corner, to within 0.04 ns,
-# by at most eight buf_2 stages a round.
+# by at most eight buf_2 stages a round, and SRAM clock pins to 0.15 ns ahead of that window.
 set cts(balance_window) 0.30
+set cts(macro_advance) 0.15
 set cts(balance_tolerance) 0.04
 set cts(balance_stages) 8
 set cts(trim_step) 0.1
-set cts(trim_window) 0.45
 set cts(trim_late) 0.15
 set cts(setup_margin) 0.05
 set cts(hold_margin) 0.05

@@ -58,12 +58,11 @@ proc sinks_of {net} {
     return $sinks
 }
 
-# Trim the leaf arrivals
-# The tree builder balances gated against free branches only roughly, and a macro's pins load its leaf. At the
-# slow corner each late leaf gets stronger buffers on its whole path from the root, and each leaf whose sinks
-# arrive more than the trim window ahead of the latest sink gets buffers ahead of its driver, but for the
-# macros' leaves, which are clocked early on purpose. The parasitics
-# argument is the command that times the wires: placement estimates at the tree, global routes later.
+# Speed up the late leaves
+# On extracted wires the tree's long nets come out later than their placement estimates. Each leaf whose
+# latest sink arrives more than cts(trim_late) after the median at the slow corner gets stronger buffers on its
+# whole path from the root, but for the buf_2 balance stages, whose delay is their purpose. The parasitics
+# argument is the command that times the wires.
 proc pin_of {iterm} {
     return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
@@ -92,75 +91,38 @@ proc leaf_arrivals {} {
     foreach net [tree_nets clk 1] {
         if {![is_leaf $net]} continue
         set times {}
-        set macro 0
         foreach iterm [sinks_of $net] {
             if {[is_tree_buffer [$iterm getInst]]} continue
-            if {[[[$iterm getInst] getMaster] isBlock]} { set macro 1 }
             lappend times [get_property [pin_of $iterm] arrival_max_rise]
         }
-        lappend leaves [list $net [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $macro]
+        lappend leaves [list $net [tcl::mathfunc::max {*}$times]]
         lappend arrivals {*}$times
     }
     return [list $leaves [lsort -real $arrivals]]
 }
 
-proc trim_leaves {round parasitics} {
-    global cts block
+proc speed_up_late_leaves {round parasitics} {
+    global cts
     set_propagated_clock [all_clocks]
     eval $parasitics
     lassign [leaf_arrivals] leaves arrivals
-    set first [lindex $arrivals 0]
-    set last [lindex $arrivals end]
     set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
     set strong [[ord::get_db] findMaster $cts(trim_strong)]
-    set trim [[ord::get_db] findMaster $cts(trim_buffer)]
-
-    # Speed up late leaves first, so that the early ones are trimmed against what is left
     set upsized 0
     foreach leaf $leaves {
-        lassign $leaf net earliest latest macro
+        lassign $leaf net latest
         if {$latest <= $median + $cts(trim_late)} continue
         set inst [driver_inst $net]
         while {$inst ne "NULL" && [is_tree_buffer $inst]} {
-            if {[$inst getMaster] ne $strong} {
+            if {[[$inst getMaster] getName] ne $cts(trim_buffer) && [[$inst getMaster] getWidth] < [$strong getWidth]} {
                 $inst swapMaster $strong
                 incr upsized
             }
             set inst [driver_inst [[clock_input $inst] getNet]]
         }
     }
-    if {$upsized} {
-        eval $parasitics
-        lassign [leaf_arrivals] leaves arrivals
-    }
-
-    # Delay early leaves
-    set delayed 0
-    set floor [expr {[lindex $arrivals end] - $cts(trim_window)}]
-    foreach leaf $leaves {
-        lassign $leaf net earliest latest macro
-        if {$macro || $earliest > $floor} continue
-        set driver [driver_inst $net]
-        set count [expr {min(6, int(ceil(($floor - $earliest) / $cts(trim_step))))}]
-        set input [clock_input $driver]
-        set location [$driver getLocation]
-        for {set index 0} {$index < $count} {incr index} {
-            set parent [$input getNet]
-            set name [$net getName]_trim_${round}_$index
-            set buffer [odb::dbInst_create $block $trim $name]
-            set branch [odb::dbNet_create $block ${name}_net]
-            $branch setSigType CLOCK
-            $input disconnect
-            $input connect $branch
-            [$buffer findITerm A] connect $parent
-            [$buffer findITerm X] connect $branch
-            $buffer setLocation {*}$location
-            $buffer setPlacementStatus PLACED
-            incr delayed
-        }
-    }
-    puts [format "Leaf trim %s: %.3f to %.3f ns around a median of %.3f ns, %d drivers upsized, then %.3f to %.3f ns, %d buffers added" \
-        $round $first $last $median $upsized [lindex $arrivals 0] [lindex $arrivals end] $delayed]
+    puts [format "Late leaves %s: %.3f to %.3f ns around a median of %.3f ns, %d buffers upsized" \
+        $round [lindex $arrivals 0] [lindex $arrivals end] $median $upsized]
 }
 
 
@@ -201,19 +163,44 @@ proc centre_leaf_drivers {reach} {
 # Rebuild the branches below the clock gates
 # The tree builder gives each gated net a tree of its own, with the root buffer at its top and buffers of the
 # tree's kind at every level, whatever the load. Each gate's sinks are cut instead by location into groups of
-# at most eight, each driven by a leaf buffer at its centre, with levels of at most four above them until the
-# gate drives four at most. A leaf buffer is a buf_4 unless its group spans far.
-proc cut_groups {items size} {
-    if {[llength $items] <= $size} { return [list $items] }
+# at most eight within the leaf reach, each driven by a leaf buffer at its centre, with levels of at most eight
+# above them, cut within the level reach where that still halves the level, until the gate drives four at most.
+# A leaf buffer is a buf_4 unless its group spans far. A gate whose leaf buffers lie beyond the gate reach
+# drives one buffer beside it, since the gate cell is weak and its delay follows its wire.
+proc span_of {items} {
+    set xs [lmap item $items { lindex $item 0 }]
+    set ys [lmap item $items { lindex $item 1 }]
+    return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+proc cut_groups {items size {reach 0}} {
+    set count [llength $items]
+    if {$count <= 1} { return [list $items] }
     set xs [lmap item $items { lindex $item 0 }]
     set ys [lmap item $items { lindex $item 1 }]
     set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
         [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
     set items [lsort -real -index $index $items]
-    set groups [expr {int(ceil([llength $items] / double($size)))}]
-    set split [expr {$size * int(ceil($groups / 2.0))}]
-    return [concat [cut_groups [lrange $items 0 [expr {$split - 1}]] $size] \
-        [cut_groups [lrange $items $split end] $size]]
+    if {$count <= $size} {
+        if {$reach <= 0 || [span_of $items] <= $reach} { return [list $items] }
+
+        # A group that spans beyond the reach splits at its widest gap along its longer side
+        set split 1
+        set widest -1
+        for {set position 1} {$position < $count} {incr position} {
+            set gap [expr {[lindex $items $position $index] - [lindex $items [expr {$position - 1}] $index]}]
+            if {$gap > $widest} {
+                set widest $gap
+                set split $position
+            }
+        }
+    } else {
+        set groups [expr {int(ceil($count / double($size)))}]
+        set split [expr {$size * int(ceil($groups / 2.0))}]
+    }
+    return [concat [cut_groups [lrange $items 0 [expr {$split - 1}]] $size $reach] \
+        [cut_groups [lrange $items $split end] $size $reach]]
 }
 
 proc branch_below {gate} {
@@ -288,11 +275,10 @@ proc rebuild_gated_branches {ports} {
         set items [lmap iterm $sinks { concat [centre_of [$iterm getBBox]] [list $iterm] }]
         set level {}
         set index 0
-        foreach group [cut_groups $items $cts(cluster_size)] {
+        foreach group [cut_groups $items $cts(cluster_size) [expr {$cts(gated_reach) * $dbu}]] {
             set xs [lmap item $group { lindex $item 0 }]
             set ys [lmap item $group { lindex $item 1 }]
-            set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
-                [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+            set span [span_of $group]
             set master [expr {$span > $cts(gated_span) * $dbu ? $wide_master : $leaf_master}]
             set centre [list [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$xs]] / [llength $xs]}] \
                 [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$ys]] / [llength $ys]}]]
@@ -306,11 +292,14 @@ proc rebuild_gated_branches {ports} {
         # Upper levels of eight, and one driver beside the gate
         # A gate is a weak cell, so beyond a few leaf buffers it drives one buffer next to it instead.
         set depth 1
-        if {[llength $level] > $cts(gate_fanout)} {
+        set gate_box [list {*}[centre_of [[$gate findITerm GCLK] getBBox]] $gate]
+        if {[llength $level] > $cts(gate_fanout) || [span_of [concat [list $gate_box] $level]] > $cts(gate_reach) * $dbu} {
             while {[llength $level] > $cts(cluster_size)} {
                 set upper {}
                 set index 0
-                foreach group [cut_groups $level $cts(cluster_size)] {
+                set groups [cut_groups $level $cts(cluster_size) [expr {$cts(level_reach) * $dbu}]]
+                if {2 * [llength $groups] > [llength $level]} { set groups [cut_groups $level $cts(cluster_size)] }
+                foreach group $groups {
                     set xs [lmap item $group { lindex $item 0 }]
                     set ys [lmap item $group { lindex $item 1 }]
                     set centre [list [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$xs]] / [llength $xs]}] \
@@ -430,10 +419,10 @@ proc pad_driver {driver count label} {
     }
 }
 
-proc balance_leaves {port round} {
+proc balance_leaves {port round {parasitics {estimate_parasitics -placement}}} {
     global cts
     set_propagated_clock [all_clocks]
-    estimate_parasitics -placement
+    eval $parasitics
     set order [tree_nets $port 1]
     set leaves {}
     set times {}
@@ -475,8 +464,8 @@ proc balance_leaves {port round} {
             [clock_input $driver] disconnect
             [clock_input $driver] connect $parent
             incr raised
-        } elseif {$round == 1 && $mean > $latest - $cts(balance_tolerance) && [is_tree_buffer $driver] \
-                && [$driver getMaster] ne $strong} {
+        } elseif {$round in {1 eco1} && $mean > $latest - $cts(balance_tolerance) && [is_tree_buffer $driver] \
+                && [[$driver getMaster] getWidth] < [$strong getWidth]} {
             $driver swapMaster $strong
             incr upsized
         }
