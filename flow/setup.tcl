@@ -93,10 +93,10 @@ set cts(trim_strong) sg13g2_buf_8
 # Gated branches
 # Leaf buffers of a gate's registers are buf_4, or buf_8 where a group spans more than 80 um; no group spans
 # more than 150 um (half perimeter), since a buf_8 over 61 x 166 um gave edges of 218 ps at typical on the
-# release 1.1 run. Levels above them are cut within 400 um where that still halves the level. A gate drives at
-# most four leaf buffers within 100 um of it, and otherwise one buffer beside it, buf_16 for more than four.
-# A gate whose registers arrive more than 0.25 ns after the median at the slow corner climbs its branch of the
-# trunk.
+# release 1.1 run. Levels above them are cut within 400 um where that still halves the level, and halved again
+# while a level spans more than that. A gate drives at most four leaf buffers within 100 um of it, and
+# otherwise one buffer beside it, buf_16 for more than four. A gate whose registers arrive more than 0.25 ns
+# after the median at the slow corner climbs its branch of the trunk.
 set cts(gated_leaf) sg13g2_buf_4
 set cts(gated_wide) sg13g2_buf_8
 set cts(gated_span) 80

@@ -290,15 +290,23 @@ proc rebuild_gated_branches {ports} {
         }
 
         # Upper levels of eight, and one driver beside the gate
-        # A gate is a weak cell, so beyond a few leaf buffers it drives one buffer next to it instead.
+        # A gate is a weak cell, so beyond a few leaf buffers, or far ones, it drives one buffer next to it
+        # instead. A level that spans beyond the level reach is halved once more, so that no net of the branch
+        # crosses the die: on extracted wires a buf_8 net of 1.9 mm took 0.50 ns against 0.08 estimated.
         set depth 1
         set gate_box [list {*}[centre_of [[$gate findITerm GCLK] getBBox]] $gate]
         if {[llength $level] > $cts(gate_fanout) || [span_of [concat [list $gate_box] $level]] > $cts(gate_reach) * $dbu} {
-            while {[llength $level] > $cts(cluster_size)} {
+            set reach [expr {$cts(level_reach) * $dbu}]
+            while {[llength $level] > $cts(cluster_size) || ([llength $level] > 1 && [span_of $level] > $reach)} {
                 set upper {}
                 set index 0
-                set groups [cut_groups $level $cts(cluster_size) [expr {$cts(level_reach) * $dbu}]]
-                if {2 * [llength $groups] > [llength $level]} { set groups [cut_groups $level $cts(cluster_size)] }
+                if {[llength $level] > $cts(cluster_size)} {
+                    set groups [cut_groups $level $cts(cluster_size) $reach]
+                    if {2 * [llength $groups] > [llength $level]} { set groups [cut_groups $level $cts(cluster_size)] }
+                } else {
+                    set groups [cut_groups $level [expr {int(ceil([llength $level] / 2.0))}]]
+                    if {[llength $groups] >= [llength $level]} break
+                }
                 foreach group $groups {
                     set xs [lmap item $group { lindex $item 0 }]
                     set ys [lmap item $group { lindex $item 1 }]
