@@ -16,10 +16,6 @@ set eco(setup_margin) 0.03
 set eco(hold_margin) 0.03
 set eco(hold_spare) 0.06
 
-# Speed up late leaves with the strongest buffer
-# On the release 1.1 run's routed tree the three scheduler queue gates' leaves, under nets of up to 1.9 mm,
-# arrived up to 0.99 ns later at the slow corner than their placement estimates, against 0.29 ns at the median.
-set cts(trim_strong) sg13g2_buf_16
 set arguments [list -droute_end_iter $route(detail_iterations) -output_drc [file join $out drc.rpt] -verbose 1]
 
 # Time on extracted parasitics
@@ -40,7 +36,8 @@ proc extract_wires {label} {
 
 # Route in detail, taking up the wires of nets that the router stops on
 # When the router reads a wire of its own as non-orthogonal (DRT-1010), that net loses its wire and the router
-# runs again, up to twice.
+# runs again, up to twice. A pin without an access point (DRT-0073) stops the stage: a trial that moved such
+# cells and routed their nets again incrementally crashed in the global router, so it is not used.
 proc route_details {label} {
     global arguments out
     set log [file join $out $label.log]
@@ -178,11 +175,12 @@ for {set round 1} {$round <= $eco(rounds)} {incr round} {
     set guides [guide_map]
     global_route -start_incremental
 
-    # Balance the clock leaves on extracted wires
-    # The clock-tree stage balanced on placement estimates. Late leaves get stronger buffers on their path,
-    # then the early ones, SRAM leaves too, get buf_2 stages shared up the branches as at the clock tree.
+    # Speed up late clock leaves on extracted wires, without balancing
+    # The clock-tree stage balanced on placement estimates. Late leaves get stronger buffers on their path.
+    # The early leaves are not padded here: two trials on the release 1.1 routed database that balanced the
+    # leaves, the SRAM leaves too, on extracted wires found 687 and 752 hold misses, put in 622 and 677 delay
+    # cells, and the detailed router found no access point on 34 of them.
     speed_up_late_leaves eco$round {}
-    balance_leaves clk eco$round {}
     if {$round == 1} { remove_spare_hold_cells $eco(hold_spare) }
 
     # Repair slew, capacitance, setup and hold
