@@ -4,7 +4,8 @@
 # given extraction, with the source latency at zero, and writes OUT.leaves (each leaf net's mean sink arrival
 # and its driver's input arrival, estimated then extracted) and OUT.nets (each tree net's driver master,
 # fanout, half perimeter in um, and cell delay, wire delay and output slew, estimated then extracted). It
-# prints the spread of the difference over the leaves and the nets that differ most.
+# prints the spread of the difference over the leaves and the nets that differ most. CLOCK_RC="R C" (kohm and
+# pF per um) replaces the flow's clock wire model for the estimate, to try another.
 source [file join [file dirname [info script]] .. flow setup.tcl]
 source [file join [file dirname [info script]] .. flow tree.tcl]
 foreach name {DB SPEF OUT} {
@@ -16,6 +17,11 @@ read_db $::env(DB)
 set ::clock_tree_built 1
 read_constraints
 set_wire_model
+if {[info exists ::env(CLOCK_RC)]} {
+    lassign $::env(CLOCK_RC) resistance capacitance
+    set_wire_rc -clock -resistance $resistance -capacitance $capacitance
+    puts "CLOCK_ESTIMATE clock wires at $resistance kohm/um and $capacitance pF/um"
+}
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0.0 [all_clocks]
 set block [ord::get_db_block]
