@@ -36,8 +36,30 @@ proc extract_wires {label} {
 
 # Route in detail, taking up the wires of nets that the router stops on
 # When the router reads a wire of its own as non-orthogonal (DRT-1010), that net loses its wire and the router
-# runs again, up to twice. A pin without an access point (DRT-0073) stops the stage: a trial that moved such
-# cells and routed their nets again incrementally crashed in the global router, so it is not used.
+# runs again, up to twice. When it finds no access point on a cell's pin (DRT-0073), as on 17 of 63 new hold
+# cells in the first try of this stage in the release 1.1 second run, that cell is mirrored in its row (the
+# core site is symmetric in Y), which puts its pins on other tracks within the same footprint and the same
+# global-route guides, and the router runs again. A trial that moved such cells and routed their nets again
+# incrementally crashed in the global router, so cells are not moved.
+proc mirror_cells {names} {
+    set block [ord::get_db_block]
+    set mirror {R0 MY MY R0 MX R180 R180 MX}
+    foreach name $names {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} { error "No cell $name to mirror" }
+        set location [$inst getLocation]
+        $inst setOrient [dict get $mirror [$inst getOrient]]
+        $inst setLocation {*}$location
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+    }
+    puts "Mirrored [llength $names] cells without pin access"
+}
+
 proc route_details {label} {
     global arguments out
     set log [file join $out $label.log]
@@ -47,13 +69,15 @@ proc route_details {label} {
         set channel [open $log]
         set text [read $channel]
         close $channel
+        set cells [lsort -unique [lmap {match name} [regexp -all -inline {DRT-0073\] No access point for ([^/\s]+)/} $text] { set name }]]
         set names [lsort -unique [lmap {match name} [regexp -all -inline {DRT-1010\][^\n]* on net (\S+)} $text] { set name }]]
-        if {$attempt > 2 || ![llength $names]} { error "Detailed route stopped: $message" }
+        if {$attempt > 2 || (![llength $names] && ![llength $cells])} { error "Detailed route stopped: $message" }
+        if {[llength $cells]} { mirror_cells $cells }
         foreach name $names {
             set net [[ord::get_db_block] findNet $name]
             if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
         }
-        puts "Detailed route stopped on [llength $names] unreadable nets; their wires are taken up"
+        puts "Detailed route stopped on [llength $names] unreadable nets, their wires taken up, and [llength $cells] cells without pin access"
     }
 }
 
