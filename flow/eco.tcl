@@ -36,30 +36,7 @@ proc extract_wires {label} {
 
 # Route in detail, taking up the wires of nets that the router stops on
 # When the router reads a wire of its own as non-orthogonal (DRT-1010), that net loses its wire and the router
-# runs again, up to twice. When it finds no access point on a cell's pin (DRT-0073), as on 17 of 63 new hold
-# cells in the first try of this stage in the release 1.1 second run, that cell is mirrored in its row (the
-# core site is symmetric in Y), which puts its pins on other tracks within the same footprint and the same
-# global-route guides, and the router runs again. A trial that moved such cells and routed their nets again
-# incrementally crashed in the global router, so cells are not moved.
-proc mirror_cells {names} {
-    set block [ord::get_db_block]
-    set mirror {R0 MY MY R0 MX R180 R180 MX}
-    foreach name $names {
-        set inst [$block findInst $name]
-        if {$inst eq "NULL"} { error "No cell $name to mirror" }
-        set location [$inst getLocation]
-        $inst setOrient [dict get $mirror [$inst getOrient]]
-        $inst setLocation {*}$location
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
-        }
-    }
-    puts "Mirrored [llength $names] cells without pin access"
-}
-
+# runs again, up to twice. A pin without an access point (DRT-0073) stops the stage.
 proc route_details {label} {
     global arguments out
     set log [file join $out $label.log]
@@ -69,15 +46,13 @@ proc route_details {label} {
         set channel [open $log]
         set text [read $channel]
         close $channel
-        set cells [lsort -unique [lmap {match name} [regexp -all -inline {DRT-0073\] No access point for ([^/\s]+)/} $text] { set name }]]
         set names [lsort -unique [lmap {match name} [regexp -all -inline {DRT-1010\][^\n]* on net (\S+)} $text] { set name }]]
-        if {$attempt > 2 || (![llength $names] && ![llength $cells])} { error "Detailed route stopped: $message" }
-        if {[llength $cells]} { mirror_cells $cells }
+        if {$attempt > 2 || ![llength $names]} { error "Detailed route stopped: $message" }
         foreach name $names {
             set net [[ord::get_db_block] findNet $name]
             if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
         }
-        puts "Detailed route stopped on [llength $names] unreadable nets, their wires taken up, and [llength $cells] cells without pin access"
+        puts "Detailed route stopped on [llength $names] unreadable nets; their wires are taken up"
     }
 }
 
@@ -205,7 +180,12 @@ for {set round 1} {$round <= $eco(rounds)} {incr round} {
     # leaves, the SRAM leaves too, on extracted wires found 687 and 752 hold misses, put in 622 and 677 delay
     # cells, and the detailed router found no access point on 34 of them.
     speed_up_late_leaves eco$round {}
-    if {$round == 1} { remove_spare_hold_cells $eco(hold_spare) }
+
+    # The removal of spare hold delay cells (remove_spare_hold_cells) is not run: in each of three tries with it
+    # (two trials on the release 1.1 routed database, and the release 1.1 second run, which took out 606 of
+    # 2,162) the detailed router then found no access point on the input pins of new delay cells (34, 17 and
+    # 17), and mirroring those cells gave 29; the ECO of the release 1.1 run, without the removal, put in 79
+    # and met none. The cause is not found.
 
     # Repair slew, capacitance, setup and hold
     repair_nets $max_utilization
