@@ -10,7 +10,7 @@ The picture shows the IR ECO's database of release 1.0, the one handed off, from
 
 The clock trees of the release 1.1 run's final database over the floorplan, drawn by `make tree-picture`: the common trunk red, register branches blue, gated branches green, SRAM branches orange, the `ctrl_clk` tree purple and leaf wires grey, each edge as an L from driver to sink.
 
-**Release 1.0 is the signed-off release** (commit f185d89, both configurations SIGNOFF PASS in its second release run). **Release 1.1 is not signed off.** Its run (commit 3960fea) met the cell area and setup goals, cut virus power from 124.13 to 118.90 mW and hold delay cells from 2,942 to 1,783, and gave **SIGNOFF FAIL** on the final database: the clock pin slew of 5 pins and the power goal fail, and the clock tree's skew (0.920 ns at slow) and hold cell count fail the own checks. The IR ECO's database of the same run gives SIGNOFF FAIL on the same two checks (its IR goal of 7.5 mV is met). Each miss is listed in `signoff/pending` with its cause.
+**Release 1.0 is the signed-off release** (commit f185d89, both configurations SIGNOFF PASS in its second release run). **Release 1.1 is not signed off.** Its run (commit 3960fea) met the cell area and setup goals, cut virus power from 124.13 to 118.90 mW and hold delay cells from 2,942 to 1,783, and gave **SIGNOFF FAIL** on the final database: the clock pin slew of 5 pins and the power goal fail, and the clock tree's skew (0.920 ns at slow) and hold cell count fail the own checks. The IR ECO's database of the same run gives SIGNOFF FAIL on the same two checks (its IR goal of 7.5 mV is met). Each miss is listed in `signoff/pending` with its cause. A second release 1.1 run, with the gated branches cut by reach (8f38712) and a timing ECO without the per-leaf trim, had not reached sign-off when this was written (run record "Release 1.1, second run: the new gated branches and the timing ECO without the trim"); the figures below are all from the first run.
 
 ## Releases
 
@@ -61,14 +61,14 @@ Open items of release 1.1, each a row of `signoff/pending` (run record "Release 
 - Virus power (goal `power_mw`): 118.90 mW against 116. The clock network draws 19.4 mW (sign-off's `clock_power_mw`) against 24.5 in release 1.0, but the timing ECO's leaf trim added 1,732 `sg13g2_buf_2`, one chain per early leaf, on top of the clock tree's 1,009 shared stages.
 - Hold delay cells (`make check-hold-cells`): 1,783 against 1,500. 1,016 of them lead to SRAM inputs, whose hold of 0.34 to 0.42 ns at fast takes about one delay cell a pin, and 294 and 293 to scan and D inputs.
 
-The skew and slew misses are of release 1.0 targets that release 1.0 met, so release 1.1 does not replace it. No second attempt at these four causes has run yet.
+The skew and slew misses are of release 1.0 targets that release 1.0 met, so release 1.1 does not replace it. Second attempts at the slew, skew and power causes are in the flow (gated leaf groups within 150 um, gated levels cut within 400 um, no per-leaf trim in the timing ECO) but have no sign-off figures yet. The removal of hold delay cells with spare slack on extracted wires was tried three times; each try left new delay cells without pin access at the detailed router, and it is not run.
 
 Known weaknesses, not failures of a check:
 
 - The flow's own timing holds the scheduler loop to 70% of the period after placement, so its slack figures for scheduler paths are not sign-off's.
 - Detailed routing is not known to give the same wires at another thread count, so each release names the thread count it was built with.
 - The electrical ECO clears pins above 90% of a limit on the flow's extraction; sign-off's extraction read the failing pins of the first release 1.0 run 0.2 to 1.5% above it, so the 10% share is the only margin, and no check holds a margin.
-- The `duplicates` command lists these repeats: `flow/electrical.tcl` repeats the extraction procedure of `flow/eco.tcl` (18 lines) and the router-report check of `flow/ir_eco.tcl` (11 lines); `pad_driver` in `flow/tree.tcl` repeats the stage insertion of `trim_leaves` (9 lines); `flow/tree_picture.py` writes a PNG as `scripts/ir_map.py` does, and the new scripts share the shape of their argument and session handling with `scripts/check_clock.py`. Sharing them changes the inputs of the flow stages, so it waits for the next full run.
+- The `duplicates` command lists these repeats: `flow/electrical.tcl` repeats the extraction procedure of `flow/eco.tcl` (18 lines) and the router-report check of `flow/ir_eco.tcl` (11 lines); `flow/tree_picture.py` writes a PNG as `scripts/ir_map.py` does, and the new scripts share the shape of their argument and session handling with `scripts/check_clock.py`. Sharing them changes the inputs of the flow stages, so it waits for the next full run.
 - The kit's extra DRC rules and the density rules were not run; fill is left to the chip. LVS treats the SRAMs as black boxes.
 - The mutant that survives (a response bank's `read_done` without reset) is argued unobservable in the verification plan; no test can see it.
 
