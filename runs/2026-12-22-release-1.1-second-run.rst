@@ -32,6 +32,6 @@ Three tries of the timing ECO
      - the same 17 cells; after mirroring, 29 cells without pin access, and the stage stopped
    * - 256843b
      - late leaves sped up, no balance, no removal
-     - hold repair found its endpoints and put in 61 delay cells; the first round's detailed route finished in 242 s with every pin reached, and antenna repair in 220 s; after round 1 the flow's extraction gave setup -0.224 ns (TNS -2.029 ns) at slow, hold +0.144 ns at slow and +0.030 ns at fast, 13 slew and capacitance misses; round 2 repaired in 96 s and its detailed route was still going 17 minutes later, when this record was written
+     - hold repair found its endpoints and put in 61 delay cells; the first round's detailed route finished in 242 s with every pin reached, and antenna repair in 220 s; after round 1 the flow's extraction gave setup -0.224 ns (TNS -2.029 ns) at slow, hold +0.144 ns at slow and +0.030 ns at fast, 13 slew and capacitance misses; round 2 repaired in 96 s and the stage ended after 2,622 s at setup -0.093 ns (TNS -0.602 ns) at slow and hold +0.127 ns at slow and +0.030 ns at fast, on the flow's extraction with the scheduler held to 70% of the period (the first run's ECO ended at -0.236 ns and +0.022 ns); the electrical ECO was running when this record was written, and the run has no sign-off verdict
 
 Each try with the removal, the two trials on the first run's routed database included, ended with new delay cells that the router cannot reach (34, 17 and 17 cells), and the first run's ECO, without the removal, put in 79 and met none; mirroring made it worse. Without the removal the same routed database routed its 61 new delay cells at once, so the removal is what leads there. The mechanism was not found: the cells' placement against the supply straps and their neighbours was not read. The removal is out of the ECO, so the hold cell goal keeps the count that repair leaves.
