@@ -276,9 +276,11 @@ estimate_parasitics -placement
 report_slack "Clock tree"
 report_clock_latency -clocks {clk ctrl_clk} -digits 3
 
-# Repair setup and hold at both corners
+# Repair setup
+# Hold is repaired once, on global-route wires (flow/groute.tcl). Repaired here on placement estimates, it put
+# in 1,458 delay cells, and the global-route repair then found 632 endpoints that the estimates had misjudged
+# and put in 704 more (run record "Hold repair on global-route wires").
 repair_timing -setup -setup_margin $cts(setup_margin) -max_utilization $max_utilization
-repair_timing -hold -hold_margin $cts(hold_margin) -max_utilization $max_utilization -max_buffer_percent 10
 step_done "timing repair"
 
 # Legalize

@@ -181,6 +181,10 @@ for {set round 1} {$round <= $eco(rounds)} {incr round} {
     # cells, and the detailed router found no access point on 34 of them.
     speed_up_late_leaves eco$round {}
 
+    # Raise the SRAM leaves that lead the latest register by more than the skew allows
+    # Only these few leaves get stages, so the hold repair below sees new misses at their SRAMs' inputs only.
+    raise_early_macros eco$round
+
     # The removal of spare hold delay cells (remove_spare_hold_cells) is not run: in each of three tries with it
     # (two trials on the release 1.1 routed database, and the release 1.1 second run, which took out 606 of
     # 2,162) the detailed router then found no access point on the input pins of new delay cells (34, 17 and

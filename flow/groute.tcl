@@ -81,11 +81,13 @@ estimate_parasitics -global_routing
 report_slack "Routed design repair"
 
 # Repair setup and hold on routed wires
-# With the scoring array held in the centre gap, global-route wires left hold misses at a few endpoints only
-# (3 ns in all at the fast corner), so their repair is quick here; the first probe's 1,600 had not been repaired
-# after 13 minutes.
+# Every hold delay cell goes in here. On the same scan database, one repair here left 1,550 delay cells, against
+# 2,162 from a repair at the clock tree followed by this one. The margin is smaller than the clock tree's setup margin: at
+# 0.05 ns a delay cell that left an SRAM input 0.01 to 0.04 ns short of it got a second one, and the timing ECO
+# holds 0.03 ns on extracted wires in any case. At 3 threads on the scan database of commit 25f6208, setup and
+# hold repair here took 369 s for 1,220 hold endpoints (run record "Hold repair on global-route wires").
 repair_timing -setup -setup_margin $cts(setup_margin) -max_utilization $max_utilization
-repair_timing -hold -hold_margin $cts(hold_margin) -max_utilization $max_utilization -max_buffer_percent 10
+repair_timing -hold -hold_margin $route(hold_margin) -max_utilization $max_utilization -max_buffer_percent 10
 
 # Repair the edges of new delay cells
 # A delay cell that drives an SRAM input over a long wire gave edges over the macro's 0.595 ns limit.

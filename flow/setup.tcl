@@ -112,6 +112,10 @@ set cts(hoist_late) 0.25
 # by at most eight buf_2 stages a round, and SRAM clock pins to 0.15 ns ahead of that window.
 set cts(balance_window) 0.30
 set cts(macro_advance) 0.15
+# After routing, an SRAM clock pin may lead the latest register by at most 0.55 ns at slow, 0.05 ns inside the
+# skew limit, and is raised by up to three buf_2 stages to get there.
+set cts(macro_skew) 0.55
+set cts(macro_stages) 3
 set cts(balance_tolerance) 0.04
 set cts(balance_stages) 8
 set cts(trim_step) 0.1
@@ -125,6 +129,7 @@ set route(min_layer) Metal2
 set route(max_layer) Metal5
 set route(adjustment) {Metal2 0.5 Metal3 0.35 Metal4 0.1 Metal5 0.1}
 set route(congestion_iterations) 15
+set route(hold_margin) 0.02
 set route(trunk_layers) {Metal2 Metal3 Metal4 Metal5}
 set route(trunk_length) 100
 set route(trunk_ndr) 0

@@ -517,3 +517,51 @@ proc balance_leaves {port round {parasitics {estimate_parasitics -placement}}} {
     puts [format "Leaf balance %s on %s: registers %.3f to %.3f ns, latest %.3f ns, %d drivers padded with %d stages, %d upsized, %d SRAM buffers raised" \
         $round $port [lindex $times 0] [lindex $times end] $latest $padded $stages $upsized $raised]
 }
+
+# Raise the SRAM clock pins that lead the latest register by more than the skew limit
+# make check-clock holds clk's skew over all sinks, the SRAM clock pins included, to 0.6 ns at every corner.
+# The balance aims each SRAM leaf ahead of the registers' window on placement estimates, and on extracted wires
+# some SRAM leaves came out further ahead than the registers' spread allows: on the detailed-route database of
+# commit 25f6208 the SRAM clock pins lay from 1.886 ns and the registers up to 2.571 ns at the slow corner.
+# Each SRAM leaf that leads the latest register by more than cts(macro_skew) gets one buf_2 stage at a time
+# ahead of its buffer, timed again after each, up to cts(macro_stages). An SRAM that is clocked later needs more
+# hold delay on its inputs, which the repair that follows puts in. It takes the wires as they are timed.
+proc raise_early_macros {label} {
+    global cts
+    set_propagated_clock [all_clocks]
+    set raised 0
+    set stages 0
+    for {set pass 0} {$pass < $cts(macro_stages)} {incr pass} {
+        set latest 0.0
+        set early {}
+        set first 1e9
+        foreach net [tree_nets clk 1] {
+            foreach iterm [sinks_of $net] {
+                set inst [$iterm getInst]
+                if {[is_tree_buffer $inst] || [is_clock_gate $inst]} continue
+                set time [register_arrival $iterm]
+                if {![string is double -strict $time]} { error "No clock arrival at [$inst getName]" }
+                if {[[$inst getMaster] isBlock]} {
+                    if {![dict exists $early $net] || $time < [dict get $early $net]} { dict set early $net $time }
+                    set first [expr {min($first, $time)}]
+                } else {
+                    set latest [expr {max($latest, $time)}]
+                }
+            }
+        }
+        if {$pass == 0} {
+            puts [format "SRAM clock pins %s: from %.3f ns, latest register %.3f ns at slow" $label $first $latest]
+        }
+        set padded 0
+        dict for {net time} $early {
+            if {$time >= $latest - $cts(macro_skew)} continue
+            pad_driver [driver_inst $net] 1 raise_${label}_$pass
+            incr padded
+            if {!$pass} { incr raised }
+        }
+        incr stages $padded
+        if {!$padded} break
+    }
+    puts [format "SRAM clock pins %s: %d SRAM leaves raised with %d stages, limit %.2f ns" $label $raised $stages \
+        $cts(macro_skew)]
+}
