@@ -156,6 +156,24 @@ proc remove_spare_hold_cells {margin} {
     puts "Removed $removed of [llength $names] hold delay cells with spare hold slack"
 }
 
+# Earliest and latest register clock arrival on clk, SRAMs left out, as the wires are timed
+proc register_window {} {
+    set first 1e9
+    set last 0.0
+    foreach net [tree_nets clk 1] {
+        foreach iterm [sinks_of $net] {
+            set inst [$iterm getInst]
+            if {[is_tree_buffer $inst] || [is_clock_gate $inst] || [[$inst getMaster] isBlock]} continue
+            set time [register_arrival $iterm]
+            if {![string is double -strict $time]} { error "No clock arrival at [$inst getName]" }
+            set first [expr {min($first, $time)}]
+            set last [expr {max($last, $time)}]
+        }
+    }
+    puts [format "Registers on clk: %.3f to %.3f ns at slow" $first $last]
+    return [list $first $last]
+}
+
 extract_wires "Routed"
 step_done "extraction"
 
@@ -183,7 +201,15 @@ for {set round 1} {$round <= $eco(rounds)} {incr round} {
 
     # Raise the SRAM leaves that lead the latest register by more than the skew allows
     # Only these few leaves get stages, so the hold repair below sees new misses at their SRAMs' inputs only.
+    # Where the registers alone spread further than cts(macro_skew), the SRAM leaves are raised only to the
+    # earliest register, since the registers then set the skew: in the release 1.1 run of commit 04a95f3 the
+    # limit alone raised all twelve SRAM leaves with 32 stages, to 0.11 to 0.24 ns after the earliest register
+    # at sign-off, and the ECO put in 576 delay cells in all.
+    lassign [register_window] first last
+    set limit $cts(macro_skew)
+    set cts(macro_skew) [expr {max($limit, $last - $first)}]
     raise_early_macros eco$round
+    set cts(macro_skew) $limit
 
     # The removal of spare hold delay cells (remove_spare_hold_cells) is not run: in each of three tries with it
     # (two trials on the release 1.1 routed database, and the release 1.1 second run, which took out 606 of

@@ -34,6 +34,8 @@ set elec(strong_buffer) sg13g2_buf_8
 set elec(strong_span) 500
 set elec(report_rows) 2000
 set elec(rounds) 2
+# The timing ECO's hold margin on extracted wires
+set elec(hold_margin) 0.03
 
 # Extract both corners in a child session from a copy of the database (see flow/extract.tcl)
 proc extract_corners {label} {
@@ -241,18 +243,10 @@ set found [near_limit_pins $elec(share)]
 list_pins "Before" $found
 step_done "extraction"
 set total 0
-for {set round 1} {$round <= $elec(rounds) && [dict size $found]} {incr round} {
-    remove_fillers
-    set guides [dict create]
-    foreach net [$block getNets] {
-        if {[$net getWire] ne "NULL"} { dict set guides $net [guide_text $net] }
-    }
-    global_route -start_incremental
-    set inserted [buffer_pins $found $round]
-    puts "Round $round: [llength $inserted] buffers inserted"
-    incr total [llength $inserted]
-
-    # Place the new buffers alone
+# Place the new cells alone, route the nets they split and any kept net whose guides moved, and time the
+# result on a new extraction
+proc route_new_cells {label inserted guides} {
+    global block route
     set locked {}
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] ne "PLACED" || $inst in $inserted} continue
@@ -263,7 +257,6 @@ for {set round 1} {$round <= $elec(rounds) && [dict size $found]} {incr round} {
     detailed_placement
     foreach inst $locked { $inst setPlacementStatus PLACED }
 
-    # Route the split nets again, and any kept net whose guides the incremental route moved
     set touched [dict create]
     foreach inst $inserted {
         foreach iterm [$inst getITerms] {
@@ -274,7 +267,7 @@ for {set round 1} {$round <= $elec(rounds) && [dict size $found]} {incr round} {
     foreach net [dict keys $touched] {
         if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
-    puts "Round $round: [dict size $touched] nets routed again"
+    puts "$label: [dict size $touched] nets routed again"
     global_route -end_incremental -allow_congestion
     set moved 0
     foreach net [$block getNets] {
@@ -284,11 +277,11 @@ for {set round 1} {$round <= $elec(rounds) && [dict size $found]} {incr round} {
             incr moved
         }
     }
-    puts "Round $round: $moved kept nets whose guides moved are routed again too"
+    puts "$label: $moved kept nets whose guides moved are routed again too"
     filler_placement $route(fill)
     global_connect
-    route_and_count "Electrical ECO round $round"
-    step_done "detailed route, round $round"
+    route_and_count $label
+    step_done "detailed route, $label"
 
     # Repair antennas on the new wires, as the timing ECO does
     set antenna 0
@@ -298,12 +291,56 @@ for {set round 1} {$round <= $elec(rounds) && [dict size $found]} {incr round} {
         clear_congested_guides
         filler_placement $route(fill)
         global_connect
-        route_and_count "Antenna round $round.[incr antenna]"
+        route_and_count "Antenna, $label, [incr antenna]"
     }
-    step_done "antenna repair, round $round"
-    extract_corners "Electrical ECO round $round"
+    step_done "antenna repair, $label"
+    extract_corners $label
+}
+
+proc guide_snapshot {} {
+    set guides [dict create]
+    foreach net [$::block getNets] {
+        if {[$net getWire] ne "NULL"} { dict set guides $net [guide_text $net] }
+    }
+    return $guides
+}
+
+for {set round 1} {$round <= $elec(rounds) && [dict size $found]} {incr round} {
+    remove_fillers
+    set guides [guide_snapshot]
+    global_route -start_incremental
+    set inserted [buffer_pins $found $round]
+    puts "Round $round: [llength $inserted] buffers inserted"
+    incr total [llength $inserted]
+    route_new_cells "Electrical ECO round $round" $inserted $guides
     set found [near_limit_pins $elec(share)]
     set left [list_pins "After round $round" $found]
+}
+
+# Repair the hold that the new buffers took
+# A buffer in front of an SRAM input sharpens the edge at the pin and shortens the path into it: in the
+# release 1.1 run of commit 04a95f3 one such buffer (u_rbank[7]'s A_DIN[27], slew 132% of its limit before)
+# left the flow's hold at -0.030 ns at slow and -0.054 ns at fast, and sign-off failed that endpoint by
+# 0.040 ns at fast. Delay cells go in where hold is under the timing ECO's margin on the new extraction; they
+# are placed and routed as the buffers are, and their pins are checked against the limits again.
+set hold [tcl::mathfunc::min [worst_slack -corner slow -min] [worst_slack -corner fast -min]]
+puts [format "Hold after the electrical rounds: %.3f ns" $hold]
+if {$hold < $elec(hold_margin)} {
+    remove_fillers
+    set guides [guide_snapshot]
+    global_route -start_incremental
+    set before [dict create]
+    foreach inst [$block getInsts] { dict set before $inst 1 }
+    repair_timing -hold -hold_margin $elec(hold_margin) -max_utilization [expr {100 * $cts(max_utilization)}] \
+        -max_buffer_percent 1
+    set inserted {}
+    foreach inst [$block getInsts] { if {![dict exists $before $inst]} { lappend inserted $inst } }
+    puts "Hold round: [llength $inserted] cells inserted"
+    route_new_cells "Electrical ECO hold round" $inserted $guides
+    set found [near_limit_pins $elec(share)]
+    set left [list_pins "After the hold round" $found]
+    set hold [tcl::mathfunc::min [worst_slack -corner slow -min] [worst_slack -corner fast -min]]
+    puts [format "Hold after the hold round: %.3f ns" $hold]
 }
 check_antennas -report_file [file join $out antenna.rpt]
 save_stage electrical
