@@ -331,8 +331,28 @@ if {$hold < $elec(hold_margin)} {
     global_route -start_incremental
     set before [dict create]
     foreach inst [$block getInsts] { dict set before $inst 1 }
-    repair_timing -hold -hold_margin $elec(hold_margin) -max_utilization [expr {100 * $cts(max_utilization)}] \
-        -max_buffer_percent 1
+    # The resizer's hold repair stopped with RSZ-3009 (no loads) on this very net in the IR ECO of that run, so
+    # where it stops, each endpoint still under the margin gets one delay cell in front of it instead.
+    if {[catch {repair_timing -hold -hold_margin $elec(hold_margin) \
+            -max_utilization [expr {100 * $cts(max_utilization)}] -max_buffer_percent 1} message]} {
+        puts "Hold repair stopped ($message); delay cells go in front of the endpoints under the margin"
+        set index 0
+        foreach corner {slow fast} {
+            foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $elec(hold_margin) \
+                    -group_path_count 100 -endpoint_path_count 1] {
+                set pin [get_property $path endpoint]
+                if {[get_property $path slack] >= $elec(hold_margin)} continue
+                set iterm [sta::sta_to_db_pin $pin]
+                if {$iterm eq "NULL"} { error "Hold under the margin at the port [get_full_name $pin]" }
+                lassign [terminal_xy $iterm] x y
+                insert_buffer -net [get_nets -of_objects $pin] -load_pins [list $pin] \
+                    -buffer_cell $floorplan(hold_cell) -location [list [expr {double($x) / $units}] \
+                    [expr {double($y) / $units}]] -buffer_name elec_hold_${index}_ -net_name elec_hold_net_${index}_
+                puts "Delay cell in front of [get_full_name $pin]"
+                incr index
+            }
+        }
+    }
     set inserted {}
     foreach inst [$block getInsts] { if {![dict exists $before $inst]} { lappend inserted $inst } }
     puts "Hold round: [llength $inserted] cells inserted"
