@@ -164,6 +164,8 @@ proc register_window {} {
         foreach iterm [sinks_of $net] {
             set inst [$iterm getInst]
             if {[is_tree_buffer $inst] || [is_clock_gate $inst] || [[$inst getMaster] isBlock]} continue
+            # Antenna diodes on the tree nets are no registers, and the early ones sit on the trunk
+            if {[[$inst getMaster] getName] eq $::route(diode)} continue
             set time [register_arrival $iterm]
             if {![string is double -strict $time]} { error "No clock arrival at [$inst getName]" }
             set first [expr {min($first, $time)}]
