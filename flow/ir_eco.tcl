@@ -746,8 +746,26 @@ if {[llength $worse]} {
     if {"max" in $delays} {
         repair_timing -setup -setup_margin 0.0 -max_utilization $max_utilization -sequence "sizeup,swap"
     }
-    if {"min" in $delays} { repair_timing -hold -hold_margin $cts(hold_margin) -max_utilization $max_utilization }
     unset_dont_touch [get_cells *]
+
+    # Put a delay cell in front of each endpoint whose hold is worse
+    # repair_timing -hold works on every endpoint under its margin, not only the worse ones, and in both builds of
+    # the release 1.1 third run it stopped with RSZ-3009 (no loads) on a net whose loads were held untouched.
+    set dbu [$block getDbUnitsPerMicron]
+    set index 0
+    foreach item $worse {
+        lassign [split [lindex $item 0] ,] delay endpoint
+        if {$delay ne "min"} continue
+        set pin [sta::find_pin $endpoint]
+        if {$pin eq "NULL"} { error "Hold is worse at the port $endpoint, which takes no delay cell here" }
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok x y
+        if {!$ok} { error "No place for the pin $endpoint" }
+        insert_buffer -net [get_nets -of_objects $pin] -load_pins [list $pin] -buffer_cell $floorplan(hold_cell) \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name ir_hold_${index}_ \
+            -net_name ir_hold_net_${index}_
+        puts "Delay cell in front of $endpoint"
+        incr index
+    }
     set locked {}
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $inst]} continue
