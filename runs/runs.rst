@@ -236,5 +236,45 @@ Each row is one run of the flow that decided something. Timing is at the slow co
      - 0
      - 967,576
      - 48,143
+   * - Hold repair at global route only, 0.02 ns margin (trial)
+     - the changes of 04a95f3, on the scan database of 25f6208
+     - global route, global-route parasitics
+     - -0.104
+     - -0.477
+     - -0.023
+     - 7 tiles
+     - 
+     - 
+     - 
+   * - Release 1.1 second run, final database
+     - 25f6208 (flow of 256843b)
+     - sign-off, extracted
+     - +0.097
+     - 0
+     - +0.042
+     - 0
+     - 0
+     - 961,730
+     - 47,058
+   * - Release 1.1 third run, first ECO, final database
+     - 04a95f3
+     - sign-off, extracted
+     - +0.039
+     - 0
+     - -0.040
+     - 0
+     - 0
+     - 962,788
+     - 
+   * - Release 1.1 third run, final database
+     - 77b1d70 (stages to detailed route at 04a95f3)
+     - sign-off, extracted
+     - +0.048
+     - 0
+     - +0.038
+     - 0
+     - 0
+     - 962,051
+     - 47,132
 
-The records of the runs that decided something are the other files in this folder: the choice of ``LANES``, the scheduler loop, the first clock tree, the first routed probe, the first full pass and the ECO probe after it, the incremental ECO probes, the closure run, release 1.0, the electrical ECO and the IR ECO grid fix, the second release run, the release 1.1 clock tree trials, the release 1.0 router repeatability, and the release 1.1 run. The global route of the first clock tree was stopped during its hold repair, with setup still at -0.967 ns on the read path into ``u_rbank[7].u_bank.rd_data``.
+The records of the runs that decided something are the other files in this folder: the choice of ``LANES``, the scheduler loop, the first clock tree, the first routed probe, the first full pass and the ECO probe after it, the incremental ECO probes, the closure run, release 1.0, the electrical ECO and the IR ECO grid fix, the second release run, the release 1.1 clock tree trials, the release 1.0 router repeatability, the release 1.1 run, the clock arrivals on extracted wires, the release 1.1 second run, the hold repair on global-route wires, and the release 1.1 third run. The global route of the first clock tree was stopped during its hold repair, with setup still at -0.967 ns on the read path into ``u_rbank[7].u_bank.rd_data``.
