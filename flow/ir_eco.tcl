@@ -752,7 +752,7 @@ if {[llength $worse]} {
     # repair_timing -hold works on every endpoint under its margin, not only the worse ones, and in both builds of
     # the release 1.1 third run it stopped with RSZ-3009 (no loads) on a net whose loads were held untouched.
     set dbu [$block getDbUnitsPerMicron]
-    set index 0
+    set hold_index 0
     foreach item $worse {
         lassign [split [lindex $item 0] ,] delay endpoint
         if {$delay ne "min"} continue
@@ -761,10 +761,10 @@ if {[llength $worse]} {
         lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok x y
         if {!$ok} { error "No place for the pin $endpoint" }
         insert_buffer -net [get_nets -of_objects $pin] -load_pins [list $pin] -buffer_cell $floorplan(hold_cell) \
-            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name ir_hold_${index}_ \
-            -net_name ir_hold_net_${index}_
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name ir_hold_${hold_index}_ \
+            -net_name ir_hold_net_${hold_index}_
         puts "Delay cell in front of $endpoint"
-        incr index
+        incr hold_index
     }
     set locked {}
     foreach inst [$block getInsts] {
