@@ -63,7 +63,7 @@ The first start of the second ECO (1e126c3) read an antenna diode on a trunk net
 The second ECO
 --------------
 
-``make signoff SIGNOFF_FLAGS=--record`` at ``FLOW_THREADS=12`` in a fresh clone at commit 77b1d70, with a copy of the first build's folder up to detailed route, which its content stamps kept (no file that those stages read changed): timing ECO 1,031 s, then the electrical ECO, the final database and its sign-off. The IR ECO of that commit stopped as the first build's had (RSZ-3009 in its hold repair); commit b56bfa0 replaces that repair by a delay cell in front of each endpoint whose hold the IR ECO made worse, and the IR ECO configuration was built and signed off again at commit d4d5712, whose pending rows the final database's second sign-off also read.
+``make signoff SIGNOFF_FLAGS=--record`` at ``FLOW_THREADS=12`` in a fresh clone at commit 77b1d70, with a copy of the first build's folder up to detailed route, which its content stamps kept (no file that those stages read changed): timing ECO 1,031 s, then the electrical ECO, the final database and its sign-off. The IR ECO of that commit stopped as the first build's had (RSZ-3009 in its hold repair); commit b56bfa0 replaces that repair by a delay cell in front of each endpoint whose hold the IR ECO made worse. Its first run (at d4d5712, whose pending rows the final database's second sign-off read) stopped on a Tcl error in that new code (a counter named as an array of the script); commit e79bf80 renames it, and the IR ECO and its sign-off then ran through.
 
 - Timing ECO, round 1: registers from 2.129 to 2.770 ns at slow, so the SRAM limit was 0.64 ns and 11 SRAM leaves got 20 stages; round 2 raised one more by one stage. It ended at setup -0.125 ns (TNS -0.960 ns) at slow and hold +0.049 / +0.027 ns on the flow's extraction, with 2,063 delay cells (the first ECO: 32 stages, 2,126 cells).
 - Electrical ECO: 25 and 2 buffers, none left above 90% of a limit; hold then stood at -0.010 ns at fast, and the hold round put in 28 delay cells, after which hold was +0.041 ns at slow and +0.030 ns at fast and no pin was above 90% of a limit.
@@ -106,3 +106,13 @@ What it shows
 - Every release 1.0 target holds again on the final database: the skew (0.583 ns) passes where the second run failed (0.638 ns), and so do hold and the clock pin slew. The skew has 0.017 ns of margin, and the registers alone set it; its late end is the first scheduler queue's long level net, whose routing changed between builds.
 - The release 1.1 goals of cell area are met; power (117.97 mW), the setup margin (+0.048 ns against +0.072) and the hold cell count (2,091) are missed. The power is within 0.2 mW of the second run's, and the hold delay cells at global route (1,550) grow by a third in the ECOs, half of that at the SRAM inputs whose clocks the skew limit makes later.
 - The setup miss is one path from ``u_spread.phase[0]``, a flop with eight loads, whose slack moved from +0.167 ns (second run, same endpoint) to +0.048 ns between builds; the timing ECO's margin is 0.03 ns on its own extraction, where its worst path is a scheduler path held to 70% of the period, so nothing in the flow aims at the goal's +0.072 ns.
+
+The IR ECO's database
+---------------------
+
+At e79bf80 the IR ECO took 1,134 s: 361 nets routed again after its straps and clock buffer moves; on its own extraction two SRAM input endpoints (``u_rbank[7]``'s ``A_DIN[19]`` and ``A_DIN[16]``) had hold -0.009 and -0.008 ns at slow, worse than at its start, and each got one delay cell in front of it, after which no endpoint was worse than at the start (its worst hold at slow stayed at -0.017 ns on its own extraction, -0.013 ns at its start). Sign-off of that database (``signoff/tarifa_sm_eco.toml``):
+
+- SIGNOFF OPEN (not signed off): 29 passed; open: goals (power 118.02 mW; setup WNS at slow +0.047 ns against +0.072). The IR goal of 7.5 mV is met at 6.81 mV (0.567%).
+- Setup func +0.047 / +1.431 / +2.155 ns, hold func +0.086 / +0.072 / +0.038 ns; shift setup +2.701 / +4.499 / +5.529 ns, hold +0.117 / +0.090 / +0.038 ns (slow / typical / fast).
+- ``make check-clock``: skew 0.581 / 0.459 / 0.388 ns, insertion 2.618 / 1.786 / 1.287 ns, passed. ``make check-hold-cells``: 2,093, failed. BIST fault detection, scan shift and the hand-off view checks pass. Cell area 962,133 um2, 47,143 cells.
+

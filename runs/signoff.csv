@@ -23,17 +23,17 @@ tarifa_sm_eco,bench_map_cycles,2078
 tarifa_sm_eco,bench_score_cycles,4106
 tarifa_sm_eco,bench_virus_end_ns,132475
 tarifa_sm_eco,bench_virus_start_ns,104099
-tarifa_sm_eco,cell_area_um2,967609
+tarifa_sm_eco,cell_area_um2,962133
 tarifa_sm_eco,core_area_um2,3.35285e+06
 tarifa_sm_eco,die_area_um2,3.45488e+06
 tarifa_sm_eco,excepted_endpoints,1322
 tarifa_sm_eco,exceptions,6
-tarifa_sm_eco,hold_slack_ns,0.041708
+tarifa_sm_eco,hold_slack_ns,0.037676
 tarifa_sm_eco,map_cycles_at_4_lanes,1039
 tarifa_sm_eco,max_delays_ns,7.14
 tarifa_sm_eco,period_ns,7.143
-tarifa_sm_eco,power_mw,118.946
-tarifa_sm_eco,setup_slack_ns,0.108741
+tarifa_sm_eco,power_mw,118.02
+tarifa_sm_eco,setup_slack_ns,0.046998
 tarifa_sm_eco,synth_cells,35397
 tarifa_sm_eco,timed_endpoints,38795
-tarifa_sm_eco,wire_length_um,4.53931e+06
+tarifa_sm_eco,wire_length_um,4.5233e+06

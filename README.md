@@ -6,72 +6,73 @@ Tarifa-SM is the gradient-orientation shape matcher of an automated optical insp
 
 The picture shows the IR ECO's database of release 1.0, the one handed off, from its second release run (commit 9676aef): the bank spine at mid-height with the scoring array and result unit in the centre gap, and the template macros along the south edge.
 
-![Clock trees of the release 1.1 run](runs/2026-12-22-release-1.1-tree.png)
+![Clock trees of the release 1.1 third run](runs/2026-12-22-release-1.1-third-run-tree.png)
 
-The clock trees of the release 1.1 run's final database over the floorplan, drawn by `make tree-picture`: the common trunk red, register branches blue, gated branches green, SRAM branches orange, the `ctrl_clk` tree purple and leaf wires grey, each edge as an L from driver to sink.
+The clock trees of the final database of the release 1.1 third run (commit 77b1d70), drawn by `make tree-picture`: the common trunk red, register branches blue, gated branches green, SRAM branches orange, the `ctrl_clk` tree purple and leaf wires grey, each edge as an L from driver to sink.
 
-**Release 1.0 is the signed-off release** (commit f185d89, both configurations SIGNOFF PASS in its second release run). **Release 1.1 is not signed off.** Its run (commit 3960fea) met the cell area and setup goals, cut virus power from 124.13 to 118.90 mW and hold delay cells from 2,942 to 1,783, and gave **SIGNOFF FAIL** on the final database: the clock pin slew of 5 pins and the power goal fail, and the clock tree's skew (0.920 ns at slow) and hold cell count fail the own checks. The IR ECO's database of the same run gives SIGNOFF FAIL on the same two checks (its IR goal of 7.5 mV is met). Each miss is listed in `signoff/pending` with its cause. A second release 1.1 run, with the gated branches cut by reach (8f38712) and a timing ECO without the per-leaf trim, had not reached sign-off when this was written (run record "Release 1.1, second run: the new gated branches and the timing ECO without the trim"); the figures below are all from the first run.
+**Release 1.0 is the signed-off release** (commit f185d89, both configurations SIGNOFF PASS in its second release run). **Release 1.1 is not signed off.** Its third run (final database at commit 77b1d70, IR ECO at e79bf80, run record "Release 1.1, third run: hold repaired at global route, SRAM leaves raised after routing") holds every release 1.0 target again, including the clock skew and clock pin slew that its first run failed, and meets the cell area goal; it misses three release 1.1 goals: virus power (117.97 mW against 116), the setup margin (+0.048 ns against +0.072) and the hold delay cell count (2,091 against 1,500). Sign-off gives **SIGNOFF OPEN** on the final database and on the IR ECO's (not signed off: 28 and 29 checks pass, the goals are open); each miss is a row of `signoff/pending` with its cause.
 
 ## Releases
 
 | Release | Commit | Verdicts | Run record |
 |---|---|---|---|
 | 1.0 | f185d89 (figures from the run on 9676aef) | SIGNOFF PASS on both configurations, every own check passed | "Release 1.0, second run: both configurations after the electrical ECO" (`runs/2026-12-21-release-2.rst`) |
-| 1.1, not signed off | 3960fea (its run; records in the commits after it) | final and IR ECO databases SIGNOFF FAIL (clocks, goals); check-clock and check-hold-cells fail on both | "Release 1.1: clock tree power and area recovery" (`runs/2026-12-22-release-1.1.rst`) |
+| 1.1, not signed off | 3960fea (first run) | both configurations SIGNOFF FAIL (clock pin slew, power); check-clock and check-hold-cells fail | "Release 1.1: clock tree power and area recovery" (`runs/2026-12-22-release-1.1.rst`) |
+| 1.1, not signed off | 25f6208 (second run) | both configurations SIGNOFF FAIL (a pending row that no longer failed, power); check-clock (0.638 ns) and check-hold-cells (2,223) fail | "Release 1.1, second run: the new gated branches and the timing ECO without the trim" (`runs/2026-12-22-release-1.1-second-run.rst`) |
+| 1.1, not signed off | 77b1d70, IR ECO at e79bf80 (third run) | final and IR ECO databases SIGNOFF OPEN, not signed off (goals: power, setup margin); check-hold-cells (2,091) fails; every release 1.0 target met | "Release 1.1, third run: hold repaired at global route, SRAM leaves raised after routing" (`runs/2026-12-22-release-1.1-third-run.rst`) |
 
-To build a release, clone the repository, check out its commit, link `build` to an empty folder and run `make signoff`. Release 1.0 was built with `FLOW_THREADS=8`, release 1.1 with `FLOW_THREADS=12`; detailed routing is not known to give the same wires at another thread count. Release 1.0's clock-tree stage named its SRAM clock buffers in an order that followed memory addresses, so two builds of 1.0 can differ from the detailed route on (run record "Release 1.0 router repeatability"); from 1.1 on the order is fixed.
+To build a release, clone the repository, check out its commit, link `build` to an empty folder and run `make signoff`. Release 1.0 was built with `FLOW_THREADS=8`, release 1.1 with `FLOW_THREADS=12`; detailed routing is not known to give the same wires at another thread count. Release 1.0's clock-tree stage named its SRAM clock buffers in an order that followed memory addresses, so two builds of 1.0 can differ from the detailed route on (run record "Release 1.0 router repeatability"); from 1.1 on the order is fixed. Two builds of the same 1.1 flow (25f6208 and the one before it) gave the same figures through the timing ECO.
 
 ## Targets and measured figures
 
-Every figure comes from the release 1.1 run (run record "Release 1.1: clock tree power and area recovery"): `make signoff SIGNOFF_FLAGS=--record` at `FLOW_THREADS=12` from an empty build folder in a fresh clone, on commit 3960fea (earlier stages kept by their content stamps across the restarts that the record lists). "Final" is the final database of the flow and its whole sign-off (`signoff/tarifa_sm.toml`); "Handed off" is the IR ECO's database built on it and its whole sign-off (`signoff/tarifa_sm_eco.toml`). Timing is at the slow corner (1.08 V, 125 C) with 5% derate and 0.21 ns setup uncertainty unless a corner is named. Release 1.0's figures are in its run record and in the before-and-after table of the release 1.1 record.
+Every figure comes from the release 1.1 third run: `make signoff SIGNOFF_FLAGS=--record` at `FLOW_THREADS=12` in a fresh clone at commit 04a95f3 from an empty build folder, then in fresh clones at 77b1d70 (from the timing ECO on) and d4d5712 and e79bf80 (sign-off, and the IR ECO) with a copy of that build folder, whose content stamps kept every stage whose inputs had not changed, since none of their inputs changed (run record "Release 1.1, third run"). "Final" is the final database of the flow and its whole sign-off (`signoff/tarifa_sm.toml`); "Handed off" is the IR ECO's database built on it and its whole sign-off (`signoff/tarifa_sm_eco.toml`). Timing is at the slow corner (1.08 V, 125 C) with 5% derate and 0.21 ns setup uncertainty unless a corner is named. Release 1.0's figures are in its run record and in the before-and-after table of the release 1.1 record; the second run's are in its record.
 
 | Target | Limit | Final database | Handed off (IR ECO) |
 |---|---|---|---|
 | Map build, scaled to 4 lanes | at most 1,100 cycles | 1,039 (2,078 cycles at `LANES` = 2), bench `+test=virus` | same RTL |
 | Scoring, 256 candidates x 32 rotations | at most 4,112 cycles | 4,106, bench `+test=virus` | same RTL |
-| Cells | 35,397 synthesized at `LANES` = 2 (first estimated at about 31,000); at most 62,000 logic cells | 35,397 synthesized (33,385 logic cells, 8,841 flops); 48,143 placed | 48,149 placed |
+| Cells | 35,397 synthesized at `LANES` = 2 (first estimated at about 31,000); at most 62,000 logic cells | 35,397 synthesized (33,385 logic cells, 8,841 flops); 47,132 placed | 47,143 placed |
 | Macro area | at least 939,000 um2 | 939,521 um2 | 939,521 um2 |
-| Cell area (release 1.1 goal) | at most 990,000 um2 | **967,576 um2**, met (1.0: 1,024,595) | 967,609 um2, met |
-| Virus power, typical (release 1.1 goal) | at most 116 mW | **118.90 mW, missed** (1.0: 124.13); clock network 19.4 mW (1.0: 24.5) | 118.95 mW, **missed**; clock network 19.4 mW |
-| Hold delay cells by master (release 1.1 goal, `make check-hold-cells`) | at most 1,500 | **1,783, missed** (1.0: 2,942) | **1,783, missed** |
-| Setup WNS, func (release 1.1 goal at slow: at least +0.072 ns) | not negative | **+0.095 ns slow**, met; +1.502 typical, +2.197 fast | +0.109 ns slow, +1.499 typical, +2.195 fast |
-| Setup WNS, shift | not negative | +2.701 ns slow, +4.497 typical, +5.525 fast | +2.708 ns slow, +4.502 typical, +5.527 fast |
-| Hold WNS, func and shift | not negative | +0.148 ns slow, +0.091 typical, +0.041 fast (same in both modes) | +0.144 ns slow, +0.091 typical, +0.042 fast |
-| `clk` insertion (`make check-clock`) | at most 3.0 ns | 2.805 ns slow, 1.907 typical, 1.393 fast | 2.816 ns slow, 1.911 typical, 1.395 fast |
-| `clk` skew over all sinks, SRAM clock pins included (`make check-clock`) | at most 0.6 ns at every corner | **0.920 ns slow, 0.685 typical, failed**; 0.558 fast (SRAM clock pins 1.885 to 2.064 ns at slow, registers up to 2.805) | **0.924 ns slow, 0.684 typical, failed**; 0.558 fast |
-| Clock pin slew (sign-off clocks) | at most 150 ps | **217.96 ps at typical on 5 of 8,842 pins, failed** (see Status) | 217.72 ps at typical, **failed** |
+| Cell area (release 1.1 goal) | at most 990,000 um2 | **962,051 um2**, met (1.0: 1,024,595) | 962,133 um2, met |
+| Virus power, typical (release 1.1 goal) | at most 116 mW | **117.97 mW, missed** (1.0: 124.13); clock network 18.49 mW (1.0: 24.5) | 118.02 mW, **missed**; clock network 18.51 mW |
+| Hold delay cells by master (release 1.1 goal, `make check-hold-cells`) | at most 1,500 | **2,091, missed** (1.0: 2,942) | **2,093, missed** (2 delay cells put in by the IR ECO) |
+| Setup WNS, func (release 1.1 goal at slow: at least +0.072 ns) | not negative | **+0.048 ns slow**, goal missed, target met; +1.430 typical, +2.155 fast | **+0.047 ns slow**, goal missed, target met; +1.431 typical, +2.155 fast |
+| Setup WNS, shift | not negative | +2.692 ns slow, +4.494 typical, +5.526 fast | +2.701 ns slow, +4.499 typical, +5.529 fast |
+| Hold WNS, func / shift | not negative | func +0.063 ns slow, +0.073 typical, +0.038 fast; shift +0.124, +0.094, +0.038 | func +0.086 ns slow, +0.072 typical, +0.038 fast; shift +0.117, +0.090, +0.038 |
+| `clk` insertion (`make check-clock`) | at most 3.0 ns | 2.615 ns slow, 1.784 typical, 1.285 fast | 2.618 ns slow, 1.786 typical, 1.287 fast |
+| `clk` skew over all sinks, SRAM clock pins included (`make check-clock`) | at most 0.6 ns at every corner | 0.583 ns slow, 0.460 typical, 0.386 fast, met (SRAM clock pins 2.084 to 2.171 ns at slow, registers 2.032 to 2.615) | 0.581 ns slow, 0.459 typical, 0.388 fast, met |
+| Clock pin slew (sign-off clocks) | at most 150 ps | met at every pin | met at every pin |
 | Slew and capacitance at cell and SRAM pins (sign-off electrical) | the Liberty limits | 0 pins over | 0 pins over |
-| IR drop at the virus power | at most 1.6% (19.2 mV) | 0.678% (8.14 mV) | 0.572% (6.86 mV) |
-| IR drop after the ECO (the ECO's own goal) | at most 7.5 mV on each rail | | 6.86 mV, met |
+| IR drop at the virus power | at most 1.6% (19.2 mV) | 0.680% (8.16 mV) | 0.567% (6.81 mV) |
+| IR drop after the ECO (the ECO's own goal) | at most 7.5 mV on each rail | | 6.81 mV, met |
 | Router violations, DRC, LVS, antenna | none | 0; DRC clean on the kit's main and well rules (extra rules and density not run); LVS passes with the SRAMs as black boxes; no antenna net | 0; DRC clean on the main and well rules; LVS passes; no antenna net; frozen logic, ports, pins and outline unchanged |
 | Testbench | every run passes | 15 of 15 items on RTL; gatesim 22 of 22 on the synthesized and final netlists | gatesim 22 of 22 |
 | Coverage and mutants | 90% of lines and branches; all 85%, control 70% | sign-off checks coverage and mutants pass (same RTL and bench as 1.0) | same RTL |
-| Own checks | pass | floorplan, four-state, BIST fault detection (4 runs) and scan shift (8 chains) pass; **clock tree (skew 0.920 ns at slow) and hold cell count (1,783) fail** | **clock tree (skew 0.924 ns at slow) and hold cell count (1,783) fail**; BIST fault, scan shift and view checks had not finished when this was written |
-| Verdict | SIGNOFF PASS | **SIGNOFF FAIL**: 27 checks passed; failed: clocks (clock pin slew), goals (power) | **SIGNOFF FAIL**: 28 checks passed; failed: clocks (clock pin slew), goals (power) |
-
+| Own checks | pass | floorplan, four-state, BIST fault detection (4 runs), scan shift (8 chains) and clock tree pass; **hold cell count (2,091) fails** | clock tree, BIST fault detection and scan shift pass; the hand-off view checks pass; **hold cell count (2,093) fails** |
+| Verdict | SIGNOFF PASS | **SIGNOFF OPEN** (not signed off): 28 checks passed; open: goals (power, setup margin), under the pending rows of d4d5712 | **SIGNOFF OPEN** (not signed off): 29 checks passed; open: goals (power 118.02 mW, setup margin +0.047 ns) |
 
 ## Status
 
 The RTL is frozen as of the design files of commit 832e991; later changes need a reason from a report, a review or a failing test (Tarifa-SM specification, section RTL freeze). The outline and pins are those of release 1.0.
 
-Open items of release 1.1, each a row of `signoff/pending` (run record "Release 1.1: clock tree power and area recovery"):
+Open items of release 1.1, each a row of `signoff/pending` (run record "Release 1.1, third run"):
 
-- Clock pin slew (sign-off `clocks`): 217.96 ps at typical against 150 at 5 of 8,842 pins, all on one leaf below the word gate of `u_spread`. The gated branch rebuild cuts a gate's registers into groups by count, not by span, and left one register 160 um from its seven group mates (one `sg13g2_buf_8` driving 61 x 166 um). The rebuild needs a span limit on its groups.
-- Skew over all sinks (`make check-clock`): 0.920 ns at slow and 0.685 ns at typical against 0.6 (0.558 ns at fast). At the clock tree, on placement estimates, the registers lay within 0.37 ns and the skew was 0.531 ns. On extracted wires the latest registers arrive at 2.805 ns at slow against SRAM clock pins from 1.885 ns. The timing ECO's leaf trim skips SRAM leaves and pads only leaves more than 0.55 ns ahead of the latest sink, so it did not close the gap; the balance needs to run on extracted wires with the SRAMs in it.
-- Virus power (goal `power_mw`): 118.90 mW against 116. The clock network draws 19.4 mW (sign-off's `clock_power_mw`) against 24.5 in release 1.0, but the timing ECO's leaf trim added 1,732 `sg13g2_buf_2`, one chain per early leaf, on top of the clock tree's 1,009 shared stages.
-- Hold delay cells (`make check-hold-cells`): 1,783 against 1,500. 1,016 of them lead to SRAM inputs, whose hold of 0.34 to 0.42 ns at fast takes about one delay cell a pin, and 294 and 293 to scan and D inputs.
+- Virus power (goal `power_mw`): 117.97 mW against 116. Flops (29.57 mW) and macros (57.16 mW) take most of it; the clock network draws 18.49 mW against 24.5 in release 1.0, its gated branches 9.20 mW in 1,924 cells (816 `sg13g2_buf_8`). The data buffers (6.64 mW) spread over about 2,500 nets. Not tried: gated leaf buffers sized down where the clock pin slew allows, and the scheduler queues' long gated level nets rebuilt.
+- Setup margin (goal `setup_slack_func_slow_1p08V_125C_ns`): +0.048 ns against +0.072, on one path from `u_spread.phase[0]` (eight loads) to `u_spread.bank_wr_data[264]`; the same endpoint had +0.167 ns in the second run. The timing ECO's margin (0.03 ns on its own extraction) does not aim at the goal.
+- Hold delay cells (`make check-hold-cells`): 2,091 against 1,500. Global route leaves 1,550 since hold is repaired only there (run record "Hold repair on global-route wires, and SRAM leaves raised after routing"); the timing ECO adds 513, about half at the inputs of SRAMs whose clocks it makes later for the skew limit. SRAM inputs need 0.34 to 0.42 ns of hold at fast, about one delay cell a pin. Not tried: scan chains ordered by clock leaf.
 
-The skew and slew misses are of release 1.0 targets that release 1.0 met, so release 1.1 does not replace it. Second attempts at the slew, skew and power causes are in the flow (gated leaf groups within 150 um, gated levels cut within 400 um, no per-leaf trim in the timing ECO) but have no sign-off figures yet. The removal of hold delay cells with spare slack on extracted wires was tried three times; each try left new delay cells without pin access at the detailed router, and it is not run.
+Release 1.0 stays the signed-off release, since release 1.1 misses three of its goals. The third run meets every release 1.0 target: hold, skew (0.583 ns at slow, 0.017 ns inside the limit) and clock pin slew included.
 
 Known weaknesses, not failures of a check:
 
+- The skew's margin is 0.017 ns at slow and the registers alone set it: the late end is the first scheduler queue's branch, a level net 1.8 mm long whose wire delay rose from 0.395 to 0.644 ns between two builds with the same tree; no step of the flow bounds the delay of long gated level nets on routed wires.
+- `ctrl_clk`'s mean insertion is 0.139 ns before `clk`'s at slow (0.048 ns in the second run); the tree matches the two on placement estimates only, and sign-off's crossing and timing checks pass.
 - The flow's own timing holds the scheduler loop to 70% of the period after placement, so its slack figures for scheduler paths are not sign-off's.
 - Detailed routing is not known to give the same wires at another thread count, so each release names the thread count it was built with.
-- The electrical ECO clears pins above 90% of a limit on the flow's extraction; sign-off's extraction read the failing pins of the first release 1.0 run 0.2 to 1.5% above it, so the 10% share is the only margin, and no check holds a margin.
-- The `duplicates` command lists these repeats: `flow/electrical.tcl` repeats the extraction procedure of `flow/eco.tcl` (18 lines) and the router-report check of `flow/ir_eco.tcl` (11 lines); `flow/tree_picture.py` writes a PNG as `scripts/ir_map.py` does, and the new scripts share the shape of their argument and session handling with `scripts/check_clock.py`. Sharing them changes the inputs of the flow stages, so it waits for the next full run.
+- The electrical ECO clears pins above 90% of a limit on the flow's extraction; sign-off's extraction read the failing pins of the first release 1.0 run 0.2 to 1.5% above it, so the 10% share is the only margin, and no check holds a margin. Its hold round and the IR ECO's delay cells in front of worse hold endpoints each put their cells in front of the pins on the flow's extraction, whose hold figures differ from the IR ECO's own by up to 0.05 ns.
+- The `duplicates` command lists these repeats: `flow/electrical.tcl` repeats the extraction procedure of `flow/eco.tcl` (18 lines) and the router-report check of `flow/ir_eco.tcl` (11 lines); `flow/tree_picture.py` writes a PNG as `scripts/ir_map.py` does, and the new scripts share the shape of their argument and session handling with `scripts/check_clock.py`. Sharing them changes the inputs of the flow stages, so it waits for the next full run. The changes since 25f6208 add none (`duplicates --change --base 25f6208`).
 - The kit's extra DRC rules and the density rules were not run; fill is left to the chip. LVS treats the SRAMs as black boxes.
 - The mutant that survives (a response bank's `read_done` without reset) is argued unobservable in the verification plan; no test can see it.
-
 
 ## Using the repository
 
