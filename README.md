@@ -25,7 +25,7 @@ To build a release, clone the repository, check out its commit, link `build` to 
 
 ## Targets and measured figures
 
-Every figure comes from the release 1.1 third run: `make signoff SIGNOFF_FLAGS=--record` at `FLOW_THREADS=12` in a fresh clone at commit 04a95f3 from an empty build folder, then in fresh clones at 77b1d70 (from the timing ECO on) and d4d5712 and e79bf80 (sign-off, and the IR ECO) with a copy of that build folder, whose content stamps kept every stage whose inputs had not changed (run record "Release 1.1, third run").1, third run"). "Final" is the final database of the flow and its whole sign-off (`signoff/tarifa_sm.toml`); "Handed off" is the IR ECO's database built on it and its whole sign-off (`signoff/tarifa_sm_eco.toml`). Timing is at the slow corner (1.08 V, 125 C) with 5% derate and 0.21 ns setup uncertainty unless a corner is named. Release 1.0's figures are in its run record and in the before-and-after table of the release 1.1 record; the second run's are in its record.
+Every figure comes from the release 1.1 third run: `make signoff SIGNOFF_FLAGS=--record` at `FLOW_THREADS=12` in a fresh clone at commit 04a95f3 from an empty build folder, then in fresh clones at 77b1d70 (from the timing ECO on) and d4d5712 and e79bf80 (sign-off, and the IR ECO) with a copy of that build folder, whose content stamps kept every stage whose inputs had not changed (run record "Release 1.1, third run"). "Final" is the final database of the flow and its whole sign-off (`signoff/tarifa_sm.toml`); "Handed off" is the IR ECO's database built on it and its whole sign-off (`signoff/tarifa_sm_eco.toml`). Timing is at the slow corner (1.08 V, 125 C) with 5% derate and 0.21 ns setup uncertainty unless a corner is named. Release 1.0's figures are in its run record and in the before-and-after table of the release 1.1 record; the second run's are in its record.
 
 | Target | Limit | Final database | Handed off (IR ECO) |
 |---|---|---|---|
