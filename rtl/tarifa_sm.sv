@@ -73,6 +73,7 @@ module tarifa_sm #(
   logic [7:0]             bank_wr_addr;
   logic [8*48-1:0]        bank_wr_data;
   logic                   map_done;
+  logic                   map_writing;
 
   logic                   sets_clear;
   logic                   set_ready;
@@ -165,6 +166,7 @@ module tarifa_sm #(
     .map_release   (map_release),
     .mag_thresh    (mag_thresh),
     .map_done      (map_done),
+    .map_writing   (map_writing),
     .window_active (window_active),
     .frame_error   (pix_frame_error),
     .map_started   (map_started),
@@ -185,7 +187,8 @@ module tarifa_sm #(
     .bank_wr_en   (bank_wr_en),
     .bank_wr_addr (bank_wr_addr),
     .bank_wr_data (bank_wr_data),
-    .map_done     (map_done)
+    .map_done     (map_done),
+    .writing      (map_writing)
   );
 
   // Response banks
@@ -223,6 +226,7 @@ module tarifa_sm #(
     .tpl_ready      (tpl_ready),
     .port_hold      (port_hold),
     .score_start    (score_start),
+    .score_done     (score_done),
     .sets_clear     (sets_clear),
     .set_ready      (set_ready),
     .tpl_loading    (tpl_loading),

@@ -10,6 +10,7 @@ module tsm_tstore (
   output logic         tpl_ready,
   input  logic         port_hold,
   input  logic         score_start,
+  input  logic         score_done,
   input  logic         sets_clear,
   output logic         set_ready,
   output logic         tpl_loading,
@@ -29,6 +30,22 @@ module tsm_tstore (
 
   localparam int MACROS = 4;
 
+  // Set states
+  logic       scoring_set;
+  logic       scoring_valid;
+  logic       waiting_valid;
+  logic       waiting_next;
+  logic       reading;
+  logic       reading_next;
+  logic       loading;
+  logic [8:0] count;
+  logic       swap;
+  logic       load_set;
+  logic       beat_write;
+  logic [8:0] beat_index;
+  logic       set_done;
+  logic       set_error;
+
   // Port registers
   logic        beat_valid;
   logic        beat_first;
@@ -46,7 +63,7 @@ module tsm_tstore (
       beat_first <= 1'b0;
       beat_last <= 1'b0;
     end else begin
-      tpl_ready <= ~port_hold;
+      tpl_ready <= ~port_hold & ~(beat_taken & tpl_last) & ~(reading_next & waiting_next);
       beat_valid <= beat_taken;
       beat_first <= tpl_first;
       beat_last <= tpl_last;
@@ -64,20 +81,11 @@ module tsm_tstore (
     beat_data <= tpl_data;
   end
 
-  // Set states
-  logic       scoring_set;
-  logic       scoring_valid;
-  logic       waiting_valid;
-  logic       loading;
-  logic [8:0] count;
-  logic       swap;
-  logic       load_set;
-  logic       beat_write;
-  logic [8:0] beat_index;
-  logic       set_done;
-  logic       set_error;
-
-  assign swap = score_start & waiting_valid;
+  // Promote a waiting set whenever no scoring reads the other half, so that a load never overwrites a
+  // complete set that a later start would use. The port closes while one set is scored and another waits.
+  assign swap = waiting_valid & ~reading;
+  assign reading_next = sets_clear ? 1'b0 : score_start | (reading & ~score_done);
+  assign waiting_next = sets_clear ? 1'b0 : set_done | (waiting_valid & ~swap);
 
   // A swap and a first beat can meet, so the beat goes to the set that stops scoring.
   assign load_set = swap ? scoring_set : ~scoring_set;
@@ -93,15 +101,20 @@ module tsm_tstore (
       scoring_set <= 1'b0;
       scoring_valid <= 1'b0;
       waiting_valid <= 1'b0;
+      reading <= 1'b0;
       loading <= 1'b0;
       count <= '0;
       frame_error <= 1'b0;
     end else if (sets_clear) begin
       scoring_valid <= 1'b0;
       waiting_valid <= 1'b0;
+      reading <= 1'b0;
       loading <= 1'b0;
       frame_error <= 1'b0;
     end else begin
+      reading <= reading_next;
+      waiting_valid <= waiting_next;
+
       if (swap) begin
         scoring_set <= ~scoring_set;
         scoring_valid <= 1'b1;
@@ -116,18 +129,15 @@ module tsm_tstore (
         count <= count + 9'd1;
       end
 
-      // The first beat of a newer set overwrites the waiting one.
-      if (set_done) begin
-        waiting_valid <= 1'b1;
-      end else if (swap || (beat_valid && beat_first)) begin
-        waiting_valid <= 1'b0;
-      end
-
       frame_error <= set_error;
     end
   end
 
   assign set_ready = scoring_valid | waiting_valid;
+
+  // Check that no beat lands while both halves hold sets in use
+  assert property (@(posedge clk) disable iff (!rst_n) !(beat_valid && waiting_valid && reading));
+  assert property (@(posedge clk) disable iff (!rst_n) !(set_done && waiting_valid));
   assign tpl_loading = loading | (beat_valid & beat_first & ~beat_last);
 
   // Macros with their address, data and capture registers
