@@ -14,6 +14,7 @@ module tsm_frontend #(
   input  logic               map_release,
   input  logic [10:0]        mag_thresh,
   input  logic               map_done,
+  input  logic               map_writing,
   output logic               window_active,
   output logic               frame_error,
   output logic               map_started,
@@ -38,6 +39,8 @@ module tsm_frontend #(
   logic                  ready_next;
   logic                  threshold_clk;
   logic [10:0]           threshold;
+  logic                  draining;
+  logic                  stages_busy;
 
   logic                  beat_clk;
   logic                  beat_valid;
@@ -109,6 +112,7 @@ module tsm_frontend #(
       beat_count <= '0;
       map_full <= 1'b0;
       window_active <= 1'b0;
+      draining <= 1'b0;
       frame_error <= 1'b0;
       map_started <= 1'b0;
     end else begin
@@ -125,11 +129,22 @@ module tsm_frontend #(
       end
       if (take & pix_first & ~pix_last) begin
         window_active <= 1'b1;
-      end else if (beat_error | map_done) begin
+        draining <= 1'b0;
+      end else if (map_done) begin
         window_active <= 1'b0;
+        draining <= 1'b0;
+      end else if (beat_error) begin
+        draining <= 1'b1;
+      end else if (draining & ~stages_busy & ~map_writing) begin
+        window_active <= 1'b0;
+        draining <= 1'b0;
       end
     end
   end
+
+  // Keep the window active after a framing error until the rows completed before it are written, because a
+  // BIST entry must not meet a bank write.
+  assign stages_busy = beat_valid | column_valid | gradient_valid | magnitude_valid | orient_valid;
 
   // Sample the threshold with the first beat
   tsm_clock_gate u_threshold_gate (

@@ -11,7 +11,8 @@ module tsm_spread #(
   output logic               bank_wr_en,
   output logic [7:0]         bank_wr_addr,
   output logic [8*48-1:0]    bank_wr_data,
-  output logic               map_done
+  output logic               map_done,
+  output logic               writing
 );
 
   localparam int GROUPS = 64 / LANES;
@@ -74,6 +75,8 @@ module tsm_spread #(
   assign rows_ready = next_row <= 7'd59 ? {1'b0, rows_done} >= next_row + 7'd4 : rows_done == 6'd63;
   assign start = ~busy & ~next_row[6] & rows_ready & ~restart;
   assign finish = busy & (phase == 2'd3);
+
+  assign writing = busy | start | bank_wr_en;
 
   // Rows 63 to 66 are zero, so each slot is cleared once its last row below 63 is written out.
   assign clear = finish & (compute_row >= 6'd59);
