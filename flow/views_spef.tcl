@@ -14,13 +14,13 @@ extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
 step_done "extraction"
 
 # Scale to the corner
-# The slow corner takes maximum RC and the fast corner minimum RC. The factors are the medians of the kit's own
-# max and min OpenRCX decks against its nominal deck (libs.tech/librelane/openrcx). adjust_rc keeps its last factor
-# across a new extraction, so each corner runs in a session of its own.
+# Sign-off times the slow corner at maximum RC and the fast corner at minimum RC, as the nominal resistance with
+# the capacitance times 1.12 and 0.88, so the views take the same factors. adjust_rc keeps its last factor across
+# a new extraction, so each corner runs in a session of its own.
 set rc_factors {
-    slow {1.17 1.105 1.155}
+    slow {1.0 1.12 1.12}
     typ {1.0 1.0 1.0}
-    fast {0.83 0.896 0.852}
+    fast {1.0 0.88 0.88}
 }
 lassign [dict get $rc_factors $corner] resistance coupling ground
 adjust_rc -res_factor $resistance -cc_factor $coupling -gndc_factor $ground

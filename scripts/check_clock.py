@@ -13,10 +13,12 @@ ROOT = pathlib.Path(__file__).resolve().parent.parent
 KIT = pathlib.Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
 RCX_RULES = pathlib.Path("/opt/orfs/flow/platforms/ihp-sg13g2/IHP_rcx_patterns.rules")
 MACROS = ("RM_IHPSG13_1P_256x48_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist")
+# Libraries and the capacitance factor of each corner's RC, as sign-off extracts it (maximum RC at slow,
+# minimum RC at fast, on nominal resistance)
 CORNERS = {
-    "slow": ("sg13g2_stdcell_slow_1p08V_125C", "slow_1p08V_125C"),
-    "typical": ("sg13g2_stdcell_typ_1p20V_25C", "typ_1p20V_25C"),
-    "fast": ("sg13g2_stdcell_fast_1p32V_m40C", "fast_1p32V_m55C"),
+    "slow": ("sg13g2_stdcell_slow_1p08V_125C", "slow_1p08V_125C", 1.12),
+    "typical": ("sg13g2_stdcell_typ_1p20V_25C", "typ_1p20V_25C", 1.0),
+    "fast": ("sg13g2_stdcell_fast_1p32V_m40C", "fast_1p32V_m55C", 0.88),
 }
 CLOCKS = ("clk", "ctrl_clk")
 FANOUT_LIMIT = 8
@@ -47,9 +49,10 @@ foreach net [$block getNets] {{
 if {{$routed}} {{
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file {rcx}
+    adjust_rc -res_factor 1.0 -cc_factor {cap} -gndc_factor {cap}
     write_spef {spef}
     read_spef {spef}
-    puts "PARASITICS extracted"
+    puts "PARASITICS extracted, capacitance times {cap}"
 }} else {{
     estimate_parasitics -placement
     puts "PARASITICS placement"
@@ -101,7 +104,7 @@ puts "DONE"
 
 
 def corner_script(corner, odb, sdc, spef):
-    cell_lib, macro_suffix = CORNERS[corner]
+    cell_lib, macro_suffix, cap = CORNERS[corner]
     libs = [KIT / "sg13g2_stdcell" / "lib" / f"{cell_lib}.lib"]
     libs += [KIT / "sg13g2_sram" / "lib" / f"{name}_{macro_suffix}.lib" for name in MACROS]
     return TCL.format(
@@ -109,7 +112,7 @@ def corner_script(corner, odb, sdc, spef):
         cell_lef=KIT / "sg13g2_stdcell" / "lef" / "sg13g2_stdcell.lef",
         macro_lefs=" ".join(str(KIT / "sg13g2_sram" / "lef" / f"{name}.lef") for name in MACROS),
         libs=" ".join(str(path) for path in libs),
-        odb=odb, sdc=sdc, rcx=RCX_RULES, clocks=" ".join(CLOCKS), setup=ROOT / "flow" / "setup.tcl", spef=spef)
+        odb=odb, sdc=sdc, rcx=RCX_RULES, cap=cap, clocks=" ".join(CLOCKS), setup=ROOT / "flow" / "setup.tcl", spef=spef)
 
 
 def measure(corner, odb, sdc, timeout):
@@ -149,7 +152,7 @@ def measure(corner, odb, sdc, timeout):
         elif words[0] == "MISSING":
             return corner, None, f"clock port {words[1]} is missing"
         elif words[0] == "PARASITICS":
-            parasitics = words[1]
+            parasitics = " ".join(words[1:])
     return corner, (parasitics, figures), None
 
 
@@ -185,7 +188,7 @@ def main():
                 print(f"FAIL  {corner}: could not measure: {error}", flush=True)
                 failures.append(f"{corner} measurement")
             else:
-                print(f"      {corner}: measured on {result[0]} parasitics", flush=True)
+                print(f"      {corner}: parasitics {result[0]}", flush=True)
                 results[corner] = result[1]
 
     # Judge each corner and clock
