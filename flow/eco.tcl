@@ -16,6 +16,10 @@ set eco(setup_margin) 0.03
 set eco(hold_margin) 0.03
 set eco(hold_spare) 0.06
 
+# Aim the latest register 0.2 ns after the median at slow, 0.5 ns after the earliest register on the routed
+# database of commit 94951b8, since the hoisted inputs' new wires come on top and the skew limit is 0.6 ns.
+set eco(hoist_late) 0.20
+
 set arguments [list -droute_end_iter $route(detail_iterations) -output_drc [file join $out drc.rpt] -verbose 1]
 
 # Time on extracted parasitics
@@ -176,6 +180,90 @@ proc register_window {} {
     return [list $first $last]
 }
 
+# Hang late branches higher on extracted wires
+# The clock-tree stage hung each gate on placement estimates, which give the long level nets below some gates
+# a fraction of their routed delay. Each gate or trunk buffer, deepest first, whose latest register arrives
+# more than eco(hoist_late) after the median of the registers at slow moves its clock input up the trunk, one
+# level at a time, while its earliest register stays at or after the earliest register of the tree. A level at
+# the fanout limit stops it. A buffer that drove only the moved input is freed, and goes once the repairs
+# have timed the round, since taking it out among the timer's extracted parasitics crashed the tool. The buf_2
+# balance stages are not moved, since their delay is their purpose, but a late branch can pass one by.
+proc registers_below {inst} {
+    set times {}
+    set pending [list [$inst findITerm [expr {[is_clock_gate $inst] ? "GCLK" : "X"}]]]
+    while {[llength $pending]} {
+        set net [[lindex $pending 0] getNet]
+        set pending [lrange $pending 1 end]
+        if {$net eq "NULL"} continue
+        foreach iterm [sinks_of $net] {
+            set sink [$iterm getInst]
+            if {[is_tree_buffer $sink]} {
+                lappend pending [$sink findITerm X]
+            } elseif {[is_clock_gate $sink]} {
+                if {[$iterm getMTerm] eq [[$sink getMaster] findMTerm CLK]} { lappend pending [$sink findITerm GCLK] }
+            } elseif {![[$sink getMaster] isBlock] && [[$sink getMaster] getName] ne $::route(diode)} {
+                lappend times [register_arrival $iterm]
+            }
+        }
+    }
+    return $times
+}
+
+proc hoist_late_branches {round} {
+    global cts
+    lassign [register_window] first last
+    set median [register_median clk]
+    set candidates {}
+    foreach net [tree_nets clk 1] {
+        foreach iterm [sinks_of $net] {
+            set inst [$iterm getInst]
+            if {[is_clock_gate $inst] && [$iterm getMTerm] eq [[$inst getMaster] findMTerm CLK]} {
+                lappend candidates $inst
+            } elseif {[is_tree_buffer $inst] && [[$inst getMaster] getName] ne $cts(trim_buffer)} {
+                lappend candidates $inst
+            }
+        }
+    }
+    set moves 0
+    set unloaded {}
+    foreach inst [lreverse $candidates] {
+        set input [clock_input $inst]
+        while 1 {
+            set times [registers_below $inst]
+            if {![llength $times]} break
+            if {[tcl::mathfunc::max {*}$times] <= $median + $::eco(hoist_late)} break
+            set net [$input getNet]
+            set driver [driver_inst $net]
+            if {$driver eq "NULL" || ![is_tree_buffer $driver]} break
+            set alone [expr {[llength [sinks_of $net]] == 1}]
+            set parent [[clock_input $driver] getNet]
+            if {!$alone && [llength [sinks_of $parent]] >= $cts(cluster_size)} break
+            set saving [expr {[register_arrival $input] - [register_arrival [clock_input $driver]]}]
+            if {$saving <= 0 || [tcl::mathfunc::min {*}$times] - $saving < $first} break
+            $input disconnect
+            $input connect $parent
+
+            # Undo a move that the timer puts before the earliest register
+            if {[tcl::mathfunc::min {*}[registers_below $inst]] < $first} {
+                $input disconnect
+                $input connect $net
+                break
+            }
+
+            # Free a buffer that the move left without loads
+            if {$alone} {
+                [clock_input $driver] disconnect
+                lappend unloaded $driver
+            }
+            incr moves
+        }
+    }
+    lassign [register_window] first last
+    puts [format "Branch hoist %s: register median %.3f ns, %d moves, %d buffers freed, registers then %.3f to %.3f ns before routing" \
+        $round $median $moves [llength $unloaded] $first $last]
+    return $unloaded
+}
+
 extract_wires "Routed"
 step_done "extraction"
 
@@ -201,6 +289,9 @@ for {set round 1} {$round <= $eco(rounds)} {incr round} {
     # cells, and the detailed router found no access point on 34 of them.
     speed_up_late_leaves eco$round {}
 
+    # Hang the branches that stay late higher up the trunk
+    set unloaded [hoist_late_branches eco$round]
+
     # Raise the SRAM leaves that lead the latest register by more than the skew allows
     # Only these few leaves get stages, so the hold repair below sees new misses at their SRAMs' inputs only.
     # Where the registers alone spread further than cts(macro_skew), the SRAM leaves are raised only to the
@@ -224,6 +315,13 @@ for {set round 1} {$round <= $eco(rounds)} {incr round} {
     repair_timing -setup -setup_margin $eco(setup_margin) -max_utilization $max_utilization
     repair_timing -hold -hold_margin $eco(hold_margin) -max_utilization $max_utilization -max_buffer_percent 5
     repair_nets $max_utilization
+
+    # Take out the tree buffers that the hoist freed
+    foreach inst $unloaded {
+        set net [[$inst findITerm X] getNet]
+        odb::dbInst_destroy $inst
+        if {$net ne "NULL"} { odb::dbNet_destroy $net }
+    }
     step_done "repair, round $round"
 
     # Legalize new and resized cells only
