@@ -36,13 +36,14 @@
       "+test=random +ctrl_skew_ps=500",
       "+test=dr1 +ctrl_skew_ps=0",
       "+test=reset_core +ctrl_skew_ps=100",
-      "+test=reset_ctrl +ctrl_skew_ps=400",
+      "+test=reset_ctrl +then=test_reset +ctrl_skew_ps=400",
       "+test=stall +ctrl_skew_ps=300 +seed=7",
       "+test=axi +ctrl_skew_ps=0",
       "+test=mbist +ctrl_skew_ps=450",
       "+test=framing +ctrl_skew_ps=200",
       "+test=windows +ctrl_skew_ps=0",
-      "+test=test_reset +ctrl_skew_ps=350"
+      "+test=tpl_sets +ctrl_skew_ps=150 +seed=1",
+      "+test=bist_drain +ctrl_skew_ps=250 +seed=3"
     ]
   },
   "spec": "doc/specification.rst",

@@ -108,10 +108,12 @@ def main():
     parser = argparse.ArgumentParser(description="Every bench run of design.json with the RTL assertions on")
     parser.add_argument("--replace", action="append", default=[], metavar="RTL=COPY",
                         help="simulate COPY in place of the design file RTL (rtl/NAME.sv)")
-    parser.add_argument("--only", default="", help="run names or plusargs entries, separated by semicolons")
+    parser.add_argument("--only", default="",
+                        help="run names, plusargs entries or test names (+test=NAME), separated by semicolons")
+    parser.add_argument("--lanes", type=int, default=0, help="simulate the top with this LANES in place of its own")
     parser.add_argument("--jobs", type=int, default=4, help="parallel runs and build jobs")
     parser.add_argument("--seed", type=int, default=1, help="Verilator seed of every run")
-    parser.add_argument("--build", default=str(ROOT / "build/checks/assertions"), help="build folder")
+    parser.add_argument("--build", default="", help="build folder (build/checks/assertions, with _lanesN for --lanes)")
     parser.add_argument("--build-timeout", type=float, default=900.0, help="seconds for the build")
     parser.add_argument("--run-timeout", type=float, default=300.0, help="seconds for each run")
     args = parser.parse_args()
@@ -178,15 +180,33 @@ def main():
         runs[",".join(word.lstrip("+") for word in words)] = (entry, words)
     if args.only:
         wanted = [item.strip() for item in args.only.split(";") if item.strip()]
-        chosen = {name: runs[name] for name in runs if name in wanted or runs[name][0] in wanted}
-        if len(chosen) != len(wanted):
+        tests = {name: [word[len("+test="):] for word in words if word.startswith("+test=")]
+                 for name, (_, words) in runs.items()}
+        matches = {item: [name for name in runs if item in (name, runs[name][0], *tests[name])] for item in wanted}
+        if not all(matches.values()):
             fail(f"--only {args.only}: not every item names a run of design.json")
-        runs = chosen
+        runs = {name: runs[name] for name in runs if any(name in found for found in matches.values())}
 
-    build = pathlib.Path(args.build).resolve()
+    build = pathlib.Path(args.build or ROOT / ("build/checks/assertions" + (f"_lanes{args.lanes}" if args.lanes else "")))
+    build = build.resolve()
     build.mkdir(parents=True, exist_ok=True)
     for old in list(build.glob("run.*")):
         old.unlink()
+
+    # Put a copy of the top with another LANES in its place
+    if args.lanes:
+        index = next((i for i, name in enumerate(design["files"]) if pathlib.Path(name).name == f"{design['top']}.sv"), None)
+        if index is None:
+            fail(f"--lanes: no design file {design['top']}.sv")
+        top_file = rtl[index]
+        text, count = re.subn(r"(parameter\s+int\s+LANES\s*=\s*)\d+", rf"\g<1>{args.lanes}", top_file.read_text(), count=1)
+        if count != 1:
+            fail(f"--lanes: no LANES parameter in {top_file.name}")
+        copy = build / f"{design['top']}.sv"
+        copy.write_text(text)
+        rtl[index] = copy
+        say(f"Simulating {top_file.name} with LANES = {args.lanes}")
+
     objects = build / "obj"
     shutil.rmtree(objects, ignore_errors=True)
     executable = objects / f"V{bench['top']}"

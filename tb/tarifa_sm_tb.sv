@@ -16,13 +16,17 @@ module tarifa_sm_tb;
 
   // STATUS bits
   localparam int CORE_RESET = 0;
+  localparam int MAP_BUSY = 1;
   localparam int MAP_FULL = 2;
   localparam int SCORING = 3;
   localparam int RESULTS = 4;
+  localparam int TPL_LOADING = 5;
   localparam int SET_READY = 6;
   localparam int BIST_BUSY = 8;
   localparam int BIST_DONE = 9;
   localparam int BIST_FAILED = 10;
+  localparam int PIX_ERROR = 12;
+  localparam int TPL_ERROR = 13;
 
   localparam logic [1:0] OKAY = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
@@ -581,6 +585,13 @@ module tarifa_sm_tb;
   bit arvalid_before = 1'b0;
   bit rvalid_before = 1'b0;
 
+  // Note the cycle before the clk edge at which a write is taken
+  int write_taken_cycle = -1;
+
+  always @(negedge clk) begin
+    if (!ctrl_clk && s_axi_awvalid && s_axi_awready && s_axi_wvalid && s_axi_wready) write_taken_cycle = cycle;
+  end
+
   always @(negedge clk) begin
     if (s_axi_arvalid && !arvalid_before) arvalid_cycle = cycle;
     if (s_axi_rvalid && !rvalid_before) rvalid_cycle = cycle;
@@ -974,6 +985,7 @@ module tarifa_sm_tb;
   event window_finished;
   int tag_count = 0;
   int last_done_cycle = -1;
+  int last_words = 0;
   int res_stall_pct = 0;
   bit res_hold = 1'b0;
 
@@ -1027,6 +1039,7 @@ module tarifa_sm_tb;
     int c;
     int k;
     logic [31:0] expected;
+    if (word[31]) last_words++;
     if (expected_queue.size() == 0) begin
       fail($sformatf("unexpected result word %s", word_text(word)));
       return;
@@ -1105,6 +1118,9 @@ module tarifa_sm_tb;
   int pix_taken = 0;
   int tpl_taken = 0;
   int tpl_first_cycle = -1;
+  int pix_taken_cycle = -1;
+  int pix_last_cycle = -1;
+  int tpl_last_cycle = -1;
 
   // Commands to the stream drivers: beats from..to of a case, flags at first_at and last_at (-1: none)
   typedef struct packed {
@@ -1228,7 +1244,9 @@ module tarifa_sm_tb;
         while (!pix_ready && !pix_stop) @(negedge clk);
         if (pix_stop) break;
         pix_taken++;
+        pix_taken_cycle = cycle;
         sent++;
+        if (pix_last) pix_last_cycle = cycle;
         if (command.w >= 0) begin
           win_beats[command.w]++;
           if (b == 0) win_first_beat[command.w] = cycle;
@@ -1279,6 +1297,7 @@ module tarifa_sm_tb;
         while (!tpl_ready && !tpl_stop) @(negedge clk);
         if (tpl_stop) break;
         if (sent == 0) tpl_first_cycle = cycle;
+        if (tpl_last) tpl_last_cycle = cycle;
         tpl_taken++;
         sent++;
         @(negedge clk);
@@ -2695,38 +2714,346 @@ module tarifa_sm_tb;
     read_expect(ADDR_MAG_THRESH, 32'(case_mag[NOPEAK]), OKAY, "MAG_THRESH after test mode");
   endtask
 
+  // Wait for a window's results, giving up early once the block has sent a last word that did not complete it
+  task automatic wait_window_or_last(input int w, input int limit);
+    int start;
+    int seen;
+    start = cycle;
+    seen = last_words;
+    while (!win_done[w] && cycle - start <= limit && !(win_res_started[w] && last_words > seen)) @(negedge clk);
+    if (win_done[w]) return;
+    if (win_res_started[w]) begin
+      fail($sformatf("window %0d (%s): the block ended the window after %0d words, expected %0d", w,
+                     case_name(win_case[w]), win_words[w], case_words[win_case[w]]));
+    end else begin
+      fail($sformatf("window %0d (%s): no result word within %0d cycles", w, case_name(win_case[w]),
+                     limit));
+    end
+
+    // drop the window so that later words are matched to later windows
+    if (expected_queue.size() > 0 && expected_queue[0] == w) void'(expected_queue.pop_front());
+  endtask
+
+  // Wait until STATUS shows scoring
+  task automatic wait_status_scoring(input string what);
+    logic [31:0] value;
+    value = '0;
+    for (int i = 0; i < 2000 && !value[SCORING]; i++) read_status(value);
+    if (!value[SCORING]) fail($sformatf("%s: STATUS.SCORING never rose", what));
+  endtask
+
+  // Offer a load that never completes: length beats, then an early tpl_last on the last of them or a pause
+  task automatic broken_load(input int c, input int length, input bit pause, output int sent);
+    if (pause) begin
+      note($sformatf("broken load: %0d beats of %s, then a pause", length, case_name(c)));
+      send_template(c, 0, length - 1, 0, -1, sent);
+    end else begin
+      note($sformatf("broken load: %0d beats of %s, tpl_last on beat %0d", length, case_name(c), length - 1));
+      send_template(c, 0, length - 1, 0, length - 1, sent);
+    end
+    if (sent != length) fail($sformatf("broken load: %0d of %0d beats taken", sent, length));
+  endtask
+
+  // Load a whole set, then break a second load after a delay, with SET_READY read throughout
+  // Reads taken within eight cycles of the last beat may still show the state from before it.
+  bit broken_done;
+
+  task automatic set_then_broken_load(input int c, input int broken, input int delay, input int length, input bit pause);
+    logic [31:0] value;
+    logic [1:0] resp;
+    bit aborted;
+    int ar_edge;
+    int ar_cycle;
+    int r_cycle;
+    int complete_cycle;
+    int reads;
+    int sent;
+    send_set(c);
+    complete_cycle = tpl_last_cycle;
+    broken_done = 1'b0;
+    fork
+      begin
+        repeat (delay) @(negedge clk);
+        note($sformatf("second load offered %0d cycles after the set's last beat", cycle - complete_cycle));
+        broken_load(broken, length, pause, sent);
+        repeat (8) @(negedge clk);
+        broken_done = 1'b1;
+      end
+      begin
+        reads = 0;
+        while (!broken_done) begin
+          axi_read_full(ADDR_STATUS, 1'b0, value, resp, aborted, ar_edge, ar_cycle, r_cycle);
+          if (ar_cycle >= complete_cycle + 8) begin
+            reads++;
+            if (!value[SET_READY])
+              fail($sformatf("STATUS %08h %0d cycles after set %s completed: SET_READY is clear", value,
+                             ar_cycle - complete_cycle, case_name(c)));
+          end
+        end
+        if (reads == 0) fail("no STATUS read fell during the broken load");
+      end
+    join
+    read_status(value);
+    if (!value[SET_READY] || value[TPL_LOADING] != pause)
+      fail($sformatf("STATUS %08h after the broken load: expected SET_READY and TPL_LOADING %0d", value, pause));
+    note($sformatf("%0d STATUS reads checked during the broken load, TPL_ERROR %0d", reads, value[TPL_ERROR]));
+  endtask
+
+  // Reset the core between cases
+  task automatic fresh_core();
+    core_reset_assert(1.5);
+    repeat (6) @(negedge clk);
+    core_reset_release(2.5);
+    repeat (8) @(negedge clk);
+  endtask
+
+  // A complete set stays in use when a later load breaks
+  task automatic test_tpl_sets();
+    int w;
+    int w1;
+    int w2;
+    int sent;
+    int delay;
+    int length;
+    int round_length [2];
+    bit pause;
+    logic [31:0] value;
+    write_thresholds(VIRUS);
+
+    // broken loads just after a complete set, the core idle
+    note("case A: broken loads after a complete set, nothing scored yet");
+    round_length[0] = 1;
+    round_length[1] = 2 + $urandom_range(298);
+    if ($urandom_range(1)) begin
+      round_length[0] = round_length[1];
+      round_length[1] = 1;
+    end
+    for (int round = 0; round < 2; round++) begin
+      delay = $urandom_range(20);
+      set_then_broken_load(VIRUS, EDGE, delay, round_length[round], 1'b0);
+    end
+    w = new_window(VIRUS, 1'b1);
+    send_window(w);
+    wait_window_or_last(w, 40000);
+
+    // a waiting set and a broken load after a scored window
+    note("case B: a broken load after a complete set, the previous set scored");
+    fresh_core();
+    write_thresholds(VIRUS_B);
+    send_set(VIRUS_B);
+    w1 = new_window(VIRUS_B, 1'b1);
+    send_window(w1);
+    wait_window_or_last(w1, 40000);
+    write_score(VIRUS);
+    delay = $urandom_range(20);
+    length = 1 + $urandom_range(399);
+    pause = 1'($urandom_range(1));
+    set_then_broken_load(VIRUS, RAND0, delay, length, pause);
+    w2 = new_window(VIRUS, 1'b1);
+    send_window(w2);
+    wait_window_or_last(w2, 40000);
+
+    // the same while the first window is scored
+    note("case B': the set completes and a load breaks while a window is scored");
+    fresh_core();
+    write_thresholds(VIRUS);
+    send_set(VIRUS);
+    w1 = new_window(VIRUS, 1'b1);
+    send_window(w1);
+    wait_status_scoring("window 1 of case B'");
+    write_score(VIRUS_B);
+    send_set(VIRUS_B);
+    read_status(value);
+    if (!value[SCORING] || win_res_started[w1])
+      fail($sformatf("STATUS %08h: the set was not complete while the first window was scored", value));
+    delay = $urandom_range(20);
+    length = 1 + $urandom_range(399);
+    pause = !pause;
+    repeat (delay) @(negedge clk);
+    w2 = new_window(VIRUS_B, 1'b1);
+    fork
+      begin
+        int offered;
+        offered = cycle;
+        broken_load(RAND0 + 1, length, pause, sent);
+        note($sformatf("the broken load's first beat waited %0d cycles", tpl_first_cycle - offered));
+      end
+      send_window(w2);
+    join
+    wait_window_or_last(w1, 40000);
+    wait_window_or_last(w2, 40000);
+    read_status(value);
+    if (!value[SET_READY] || value[TPL_LOADING] != pause)
+      fail($sformatf("STATUS %08h after case B': expected SET_READY and TPL_LOADING %0d", value, pause));
+    write_expect(ADDR_COMMAND, CLEAR_ERRORS, 4'hF, OKAY, "CLEAR_ERRORS");
+  endtask
+
+  // Expect the idle check of a BIST start six clk cycles after the COMMAND write is taken, because the request
+  // register follows at the next ctrl_clk edge and the core then takes one edge to see it and three to close the
+  // ports, settle and check. The ports are seen closed one cycle before the check.
+  localparam int BIST_CHECK_DELAY = 6;
+
+  // Break a window with an early pix_last and time a BIST start so that the idle check falls low to high cycles later
+  task automatic drain_round(input int low, input int high);
+    int w;
+    int k;
+    int rate;
+    int error_beat;
+    int index;
+    int error_cycle;
+    int offset;
+    int offsets [$];
+    int present_cycle;
+    int check_cycle;
+    int close_cycle;
+    int sent;
+    int busy_reads;
+    logic [31:0] value;
+    logic [31:0] check_value;
+    logic [1:0] resp;
+    logic [1:0] check_resp;
+    bit aborted;
+    int write_edge;
+    int ar_edge;
+    int ar_cycle;
+    int r_cycle;
+
+    // load a set unless one is ready
+    read_status(value);
+    if (!value[SET_READY]) send_set(VIRUS);
+    expect_status(32'h0000_017F, 32'h0000_0040, "a set loaded, the core idle");
+
+    // send k whole rows at full rate, then the first beat of row k with pix_last
+    // Start on either phase of ctrl_clk, so that the idle check can fall an odd or an even number of cycles later.
+    k = 5 + $urandom_range(57);
+    error_beat = 16 * k;
+    rate = (lanes == 2) ? 2 : 1;
+    w = new_window(VIRUS, 1'b0);
+    @(negedge clk);
+    repeat ($urandom_range(1)) @(negedge clk);
+    note($sformatf("window of %0d rows, pix_last on beat %0d", k, error_beat));
+    fork
+      stream_pixels(VIRUS, 0, error_beat, 0, error_beat, w, sent);
+      begin
+
+        // predict the error beat from a beat sixteen before it
+        while (win_beats[w] < error_beat - 15) @(negedge clk);
+        index = win_beats[w] - 1;
+        error_cycle = pix_taken_cycle + rate * (error_beat - index);
+
+        // pick an offset of the idle check that a falling ctrl_clk edge can give
+        while (!ctrl_clk) @(negedge clk);
+        offsets.delete();
+        for (int d = low; d <= high; d++) begin
+          if ((error_cycle + d - BIST_CHECK_DELAY - 2 - (cycle + 1)) % 2 == 0) offsets.push_back(d);
+        end
+        offset = offsets[$urandom_range(offsets.size() - 1)];
+        present_cycle = error_cycle + offset - BIST_CHECK_DELAY - 2;
+
+        // present the write at the ctrl_clk edge two cycles before it is taken
+        while (cycle < present_cycle - 1) @(negedge clk);
+        if (cycle != present_cycle - 1 || !ctrl_clk) fail("the BIST_START write cannot be timed");
+        fork
+          axi_write_full(ADDR_COMMAND, BIST_START, 4'hF, 1'b0, resp, aborted, write_edge);
+          begin
+
+            // read STATUS with its data taken at the idle check
+            @(negedge ctrl_clk);
+            @(negedge ctrl_clk);
+            axi_read_full(ADDR_STATUS, 1'b0, check_value, check_resp, aborted, ar_edge, ar_cycle, r_cycle);
+          end
+          begin
+            close_cycle = -1;
+            while (close_cycle < 0 && cycle < present_cycle + 40) begin
+              @(negedge clk);
+              if (write_taken_cycle >= present_cycle && !tpl_ready) close_cycle = cycle;
+            end
+          end
+        join
+      end
+    join
+
+    // check the timing that the case rests on
+    check_cycle = write_taken_cycle + BIST_CHECK_DELAY;
+    note($sformatf("error beat at cycle %0d, write taken at %0d, ports closed at %0d, idle check at %0d (%0d after the error beat)",
+                   pix_last_cycle, write_taken_cycle, close_cycle, check_cycle, check_cycle - pix_last_cycle));
+    if (pix_last_cycle != error_cycle)
+      fail($sformatf("the error beat came at cycle %0d, not at the predicted %0d", pix_last_cycle, error_cycle));
+    if (close_cycle != check_cycle - 1)
+      fail($sformatf("the ports closed at cycle %0d, expected %0d", close_cycle, check_cycle - 1));
+    if (check_cycle - pix_last_cycle < low || check_cycle - pix_last_cycle > high)
+      fail($sformatf("the idle check fell %0d cycles after the error beat, outside %0d to %0d", check_cycle - pix_last_cycle,
+                     low, high));
+
+    // the start must be refused while the rows before the error are written
+    if (check_resp != OKAY || !check_value[MAP_BUSY])
+      fail($sformatf("STATUS %08h at the idle check, %0d cycles after the error beat: MAP_BUSY is clear", check_value,
+                     check_cycle - pix_last_cycle));
+    if (resp == OKAY) begin
+      fail($sformatf("BIST_START accepted %0d cycles after a framing error, while the map writes were in flight",
+                     check_cycle - pix_last_cycle));
+      wait_bist_done(value);
+    end else if (resp != SLVERR) begin
+      fail($sformatf("BIST_START response %0d", resp));
+    end else begin
+      note("BIST_START refused while the map writes drain");
+    end
+
+    // wait for MAP_BUSY to fall
+    busy_reads = 0;
+    value = 32'h2;
+    for (int i = 0; i < 100 && value[MAP_BUSY]; i++) begin
+      read_status(value);
+      if (value[MAP_BUSY]) busy_reads++;
+    end
+    if (value[MAP_BUSY]) fail("MAP_BUSY never fell after the framing error");
+    if (!value[PIX_ERROR]) fail($sformatf("STATUS %08h after the early pix_last: PIX_ERROR is clear", value));
+    note($sformatf("MAP_BUSY clear at cycle %0d, after %0d more STATUS reads with it set", cycle, busy_reads));
+  endtask
+
+  // No BIST entry while the map writes of a discarded window are in flight
+  task automatic test_bist_drain();
+    logic [31:0] value;
+    write_thresholds(VIRUS);
+    drain_round(2, 4);
+    drain_round(5, 7);
+
+    // start once the writes are over
+    while (cycle < pix_last_cycle + 100) @(negedge clk);
+    write_expect(ADDR_COMMAND, BIST_START, 4'hF, OKAY, "BIST_START once MAP_BUSY is clear");
+    wait_bist_done(value);
+    if (!value[BIST_DONE] || value[BIST_FAILED] || value[SET_READY])
+      fail($sformatf("STATUS %08h after BIST: expected BIST_DONE, no BIST_FAIL and no set", value));
+    read_expect(ADDR_BIST_FAIL, 32'h0, OKAY, "BIST_FAIL");
+    write_expect(ADDR_COMMAND, CLEAR_ERRORS, 4'hF, OKAY, "CLEAR_ERRORS");
+  endtask
+
   // ------------------------------------------------------------------
   // Run
   // ------------------------------------------------------------------
 
-  initial begin : main
-    real limit_us;
-    if (!$value$plusargs("test=%s", test_name)) test_name = "virus";
-    if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
-    case (test_name)
-      "virus": limit_us = 400.0;
-      "random": limit_us = 1200.0;
-      "dr1": limit_us = 900.0;
-      "reset_core": limit_us = 700.0;
-      "reset_ctrl": limit_us = 600.0;
-      "stall": limit_us = 900.0;
-      "axi": limit_us = 200.0;
-      "mbist": limit_us = 800.0;
-      "framing": limit_us = 500.0;
-      "windows": limit_us = 1000.0;
-      "test_reset": limit_us = 40.0;
-      default: limit_us = 100.0;
+  // Time limit of each test
+  function automatic real test_limit_us(input string name);
+    case (name)
+      "virus": return 400.0;
+      "random": return 1200.0;
+      "dr1": return 900.0;
+      "reset_core": return 700.0;
+      "reset_ctrl": return 600.0;
+      "stall": return 900.0;
+      "axi": return 200.0;
+      "mbist": return 800.0;
+      "framing": return 500.0;
+      "windows": return 1000.0;
+      "test_reset": return 40.0;
+      "tpl_sets": return 700.0;
+      "bist_drain": return 150.0;
+      default: return 100.0;
     endcase
-    fork
-      begin
-        #(limit_us * 1000.0);
-        fail($sformatf("watchdog: the run did not end within %.0f us", limit_us));
-        finish_run();
-      end
-    join_none
-    start_up();
-    load_cases();
-    case (test_name)
+  endfunction
+
+  task automatic run_test(input string name);
+    case (name)
       "virus": test_virus();
       "random": test_random();
       "dr1": test_dr1();
@@ -2738,14 +3065,50 @@ module tarifa_sm_tb;
       "framing": test_framing();
       "windows": test_windows();
       "test_reset": test_mode_resets();
-      default: fail($sformatf("unknown test %s", test_name));
+      "tpl_sets": test_tpl_sets();
+      "bist_drain": test_bist_drain();
+      default: fail($sformatf("unknown test %s", name));
     endcase
+  endtask
 
-    // nothing may follow
+  // Check that nothing follows a test
+  task automatic check_quiet();
     repeat (200) @(negedge clk);
     if (expected_queue.size() > 0) fail($sformatf("%0d windows still without results", expected_queue.size()));
     poller_stop();
-    expect_status(32'h000F_3118, 32'((tag_count % 16) << 16), "STATUS at the end of the run");
+    expect_status(32'h000F_3118, 32'((tag_count % 16) << 16), "STATUS at the end of the test");
+  endtask
+
+  // A run may hold a second test (+then=NAME), which starts from both resets, because sign-off takes twelve runs at most.
+  initial begin : main
+    real limit_us;
+    string then_name;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "virus";
+    if (!$value$plusargs("then=%s", then_name)) then_name = "";
+    if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
+    limit_us = test_limit_us(test_name) + ((then_name == "") ? 0.0 : test_limit_us(then_name));
+    fork
+      begin
+        #(limit_us * 1000.0);
+        fail($sformatf("watchdog: the run did not end within %.0f us", limit_us));
+        finish_run();
+      end
+    join_none
+    start_up();
+    load_cases();
+    run_test(test_name);
+    check_quiet();
+
+    // run the second test from both resets
+    if (then_name != "") begin
+      note($sformatf("%s done, %0d errors; %s follows", test_name, errors, then_name));
+      test_name = then_name;
+      mag_shadow = 11'h080;
+      score_shadow = 9'h080;
+      start_up();
+      run_test(test_name);
+      check_quiet();
+    end
     finish_run();
   end
 
