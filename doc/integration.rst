@@ -169,9 +169,9 @@ Resets
    * - Reset
      - Effect
    * - ``rst_n`` alone
-     - All core state clears. Both template sets and the map are empty, result words are dropped, the window count restarts at 0, and BIST stops with its flags cleared. While the reset lasts, ``pix_ready``, ``tpl_ready`` and ``res_valid`` are low, STATUS.CORE_RESET reads 1, and COMMAND writes get SLVERR. The control registers keep their values. After the reset each input port discards beats until one arrives with its first flag, so a stream that the reset cut is dropped.
+     - All core state clears. Both template sets and the map are empty, result words are dropped, the window count restarts at 0, and BIST stops with its flags cleared. While the reset lasts, ``pix_ready``, ``tpl_ready`` and ``res_valid`` are low, STATUS.CORE_RESET reads 1, and COMMAND writes get SLVERR. MAG_THRESH and SCORE_THRESH keep their values. STATUS (PIX_ERROR and TPL_ERROR included), BIST_FAIL, MAP_CYCLES and SCORE_CYCLES show core state and are cleared with it. After the reset each input port discards beats until one arrives with its first flag, so a stream that the reset cut is dropped.
    * - ``ctrl_rst_n`` alone
-     - The control registers return to their reset values and a transfer in flight is dropped. While the reset lasts every AXI ready and valid output is low. The core carries on, a window in progress keeps the thresholds that it sampled, and a BIST run in progress completes.
+     - MAG_THRESH and SCORE_THRESH return to their reset values and a transfer in flight is dropped. While the reset lasts every AXI ready and valid output is low. The core carries on, a window in progress keeps the thresholds that it sampled, and a BIST run in progress completes. STATUS (PIX_ERROR and TPL_ERROR included), BIST_FAIL, MAP_CYCLES and SCORE_CYCLES show core state and keep it.
    * - Both
      - Both of the above.
 
@@ -225,7 +225,7 @@ BIST runs March C- on all twelve SRAM macros at once, at the core clock in funct
      - [7:0] response banks 0 to 7, [11:8] template macros 0 to 3
      - One flag for each macro that failed.
 
-The core accepts a start only when it is idle, with no window beat held, no scoring, no result word waiting, no template set partly loaded and no BIST running. It refuses every start while it is in reset. An accepted run keeps the pixel, template and result ports closed for exactly 5,130 core cycles (36.6 us at 140 MHz). Afterwards both template sets and the map are empty, so you must load a template set again before the next window. In the release run the BIST fault simulation on the netlist of the IR ECO's database flagged exactly the faulty macros in each of its four runs.
+The core accepts a start only when it is idle, with no window beat held or still being written to the map, no scoring, no result word waiting, no template set partly loaded and no BIST running. It refuses every start while it is in reset. An accepted run keeps the pixel, template and result ports closed for exactly 5,130 core cycles (36.6 us at 140 MHz). Afterwards both template sets and the map are empty, so you must load a template set again before the next window. In the release run the BIST fault simulation on the netlist of the IR ECO's database flagged exactly the faulty macros in each of its four runs.
 
 Views
 -----

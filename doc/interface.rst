@@ -82,7 +82,7 @@ Every output comes from a flop, and every input is captured into a flop at the b
      - 1
      - clk
      - south
-     - Template beat can be taken
+     - Template beat can be taken. Low after each beat with ``tpl_last`` and while a complete set waits for scoring to end (see Template set)
    * - ``tpl_data``
      - in
      - 64
@@ -164,8 +164,8 @@ Pixel window
 
 A window is exactly 1,024 beats in raster order. Beat b carries the pixels x = 4 (b mod 16) + i, y = b div 16 for i = 0 to 3. The first beat carries ``pix_first`` and the 1,024th carries ``pix_last``.
 
-* A beat with ``pix_first`` starts a window. If a window was in progress, it is discarded and the new one starts.
-* A beat without ``pix_first`` that arrives outside a window is accepted and discarded.
+* A beat with ``pix_first`` starts a window and raises no framing error, even when it arrives as a later beat of a window in progress, the 1,024th included. The window in progress is discarded.
+* A beat without ``pix_first`` that arrives outside a window is accepted and discarded with no framing error, whatever its ``pix_last``.
 * A ``pix_last`` before the 1,024th beat, or a 1,024th beat without ``pix_last``, is a framing error. The window is discarded and STATUS.PIX_ERROR is set.
 * After the 1,024th beat, ``pix_ready`` stays low until the map has been scored. Pixels offered during scoring therefore wait at the port.
 * With ``LANES`` = 4 the port takes a beat every cycle. With ``LANES`` = 2 it takes a beat at most every second cycle.
@@ -194,7 +194,18 @@ A set is exactly 512 beats, 16 beats for each of the 32 rotations. Beat b holds 
      - dx
      - Column offset from the candidate, 0 to 63
 
-The block holds two template sets. A load always goes to the set that is not in use for scoring, so a load aimed at the set being scored cannot happen, and ``tpl_ready`` stays high during scoring. A completed set becomes the scoring set at the next scoring start. A load that completes while another completed set is still waiting replaces it. A set stays loaded for every later window until a newer set replaces it, a core reset clears it, or a memory BIST run clears it.
+The block holds two template sets. When a set completes while no scoring runs, it becomes at once the set that the next scoring start uses, and the other half is free for the next load. During scoring the next set loads into the half that is not being scored. If that load completes before the scoring ends, the set waits, the port takes no beat, and the waiting set becomes the set for the next scoring start when the scoring ends. A load therefore never overwrites a complete set that a later scoring start will use. The waiting set changes only when a newer set completes, and a load that pauses or is cut short never costs you a complete set. A set stays loaded for every later window until a newer set replaces it, a core reset clears it, or a memory BIST run clears it.
+
+``tpl_ready`` is low:
+
+* for one cycle after every beat with ``tpl_last`` is taken,
+* while a complete set waits during scoring, from the cycle after its last beat until the ``clk`` edge at which STATUS.SCORING falls,
+* while the ports are closed for a BIST request or run (see Memory BIST),
+* during a core reset.
+
+A scoring start is the ``clk`` edge at which STATUS.SCORING rises. It uses a set whose last beat was taken at an earlier edge. A set whose last beat is taken at the same edge or later waits for the next scoring start.
+
+A window that completes while no set is loaded is kept, with MAP_FULL at 1 and ``pix_ready`` low, until a set completes. That set then scores it, and scoring starts two core cycles after the set's last beat is taken.
 
 Results
 ~~~~~~~
@@ -284,12 +295,12 @@ The AXI4-Lite slave decodes address bits [11:2]. Bits [1:0] are ignored. Unused 
      - MAP_CYCLES
      - RO
      - 0
-     - [15:0] cycles of the last map build, from the first beat taken to the last bank word written, both counted
+     - [15:0] cycles of the last map build, from the first beat taken to the last bank word written, both counted. The count stops at 65,535, which a map build can reach when the pixels arrive slowly.
    * - 0x01C
      - SCORE_CYCLES
      - RO
      - 0
-     - [15:0] cycles of the last scoring, from the first template read to the last accumulator update, both counted
+     - [15:0] cycles of the last scoring, from the first template read to the last accumulator update, both counted. The count stops at 65,535.
 
 .. list-table:: STATUS
    :header-rows: 1
@@ -302,7 +313,7 @@ The AXI4-Lite slave decodes address bits [11:2]. Bits [1:0] are ignored. Unused 
      - The core domain is in reset
    * - 1
      - MAP_BUSY
-     - A window is being received or written to the map
+     - A window is being received or written to the map. After a framing error it stays 1 until the rows that the window completed before the error have been written to the response banks, and a BIST start in that time is refused.
    * - 2
      - MAP_FULL
      - A complete map waits for scoring or is being scored
@@ -311,7 +322,7 @@ The AXI4-Lite slave decodes address bits [11:2]. Bits [1:0] are ignored. Unused 
      - Scoring runs
    * - 4
      - RESULTS
-     - Result words of a window wait at the result port
+     - The results of a scored window are being ranked or wait at the result port. The bit rises one core cycle after SCORING falls, 35 core cycles before ``res_valid`` rises, and falls one core cycle after the window's last word is taken.
    * - 5
      - TPL_LOADING
      - A template set is partly loaded
@@ -337,7 +348,9 @@ The AXI4-Lite slave decodes address bits [11:2]. Bits [1:0] are ignored. Unused 
      - WINDOW
      - Windows scored since the core reset, modulo 16
 
-MAG_THRESH is sampled when a window's first beat is taken, and SCORE_THRESH when its scoring starts, so a write takes effect from the next window. Byte strobes apply to the RW registers.
+MAG_THRESH is sampled when a window's first beat is taken, and SCORE_THRESH when its scoring starts, so a write takes effect from the next window. Byte strobes apply to the RW registers (``s_axi_wstrb[0]`` for bits [7:0], ``s_axi_wstrb[1]`` for bits [10:8]). On COMMAND only ``s_axi_wstrb[0]`` counts, and a write with it low gives no command and gets OKAY.
+
+Where a write meets a core event, count the ``clk`` edges from the one at which the write is taken on the control port (edge 0). The register is written, or the command given, at edge 2, where ``s_axi_bvalid`` also rises for a write without BIST_START. A first beat or a scoring start at edge 0 or earlier uses the old threshold, and one at edge 3 or later uses the new one. A CLEAR_ERRORS command clears the framing errors of beats taken at edge 0 or earlier, and leaves set those of beats taken at edge 3 or later. At edges 1 and 2 either outcome may occur.
 
 Responses
 ~~~~~~~~~
@@ -361,15 +374,17 @@ Responses
      - SLVERR
    * - BIST_START accepted
      - OKAY, sent once the core has accepted
+   * - BIST_START and CLEAR_ERRORS in one write
+     - As for BIST_START alone. The errors are cleared even when the start is refused with SLVERR.
 
 The slave takes one write (address and data together) and one read at a time. A write response waits for ``s_axi_bready``, and a read response for ``s_axi_rready``, before the next transfer of that kind is taken. A read and a write may be taken at the same edge. When they address the same register, the read returns the value from before the write.
 
 Memory BIST
 ~~~~~~~~~~~
 
-Writing 1 to COMMAND.BIST_START asks the core to run March C- on all twelve macros. The core decides, and the write response waits for its answer, which takes a few cycles. On the request the core closes the pixel and template ports (ready low). It then accepts only if it is idle:
+Writing 1 to COMMAND.BIST_START asks the core to run March C- on all twelve macros. The core decides, and the write response waits for its answer, which takes a few cycles. On the request the core closes the pixel and template ports. ``pix_ready`` and ``tpl_ready`` are low from the fourth ``clk`` edge after the one at which the write is taken, and a beat taken up to and including that edge counts in the idle check. The core accepts only if it is idle:
 
-* no window beat is held (MAP_BUSY and MAP_FULL are 0),
+* no window beat is held or still being written to the map (MAP_BUSY and MAP_FULL are 0),
 * scoring does not run,
 * no result word waits,
 * no template set is partly loaded,
@@ -390,9 +405,9 @@ Each reset is asserted and released through a two-flop synchronizer of its own d
    * - Reset
      - Effect
    * - ``rst_n`` alone
-     - Core state is cleared: both template sets and the map are empty, result words are dropped, the window count restarts at 0, BIST stops and its flags clear. While it lasts ``pix_ready``, ``tpl_ready`` and ``res_valid`` are low, and COMMAND writes get SLVERR. Control registers keep their values.
+     - Core state is cleared: both template sets and the map are empty, result words are dropped, the window count restarts at 0, BIST stops and its flags clear. While it lasts ``pix_ready``, ``tpl_ready`` and ``res_valid`` are low, and COMMAND writes get SLVERR. MAG_THRESH and SCORE_THRESH keep their values. STATUS (PIX_ERROR and TPL_ERROR included), BIST_FAIL, MAP_CYCLES and SCORE_CYCLES show core state and are cleared with it.
    * - ``ctrl_rst_n`` alone
-     - Control registers return to their reset values, and a transfer in flight is dropped. While it lasts every AXI ready and valid output is low. The core carries on; a window in progress uses the thresholds it sampled.
+     - MAG_THRESH and SCORE_THRESH return to their reset values, and a transfer in flight is dropped. While it lasts every AXI ready and valid output is low. The core carries on, and a window in progress uses the thresholds it sampled. STATUS (PIX_ERROR and TPL_ERROR included), BIST_FAIL, MAP_CYCLES and SCORE_CYCLES show core state and keep it.
    * - both
      - Both of the above.
 

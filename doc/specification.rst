@@ -13,7 +13,7 @@ You first load a template set on the template port: 512 beats, 32 rotations of 6
 #. Map build. The front end computes a Sobel gradient at every pixel, keeps the pixels whose gradient magnitude exceeds MAG_THRESH, and quantizes their direction to one of eight orientations. The spread unit ORs the orientations over a 4 x 4 neighbourhood and converts each pixel into eight 3-bit responses, one for each orientation, which it writes into eight response banks. At four pixel lanes the map is complete about 1,050 cycles after the first beat.
 #. Scoring. The point scheduler reads the template set and issues up to eight points a cycle, one to each response bank. The scoring array sums the responses of every point at 16 candidate positions at once. A candidate row at one rotation is a pass, and 16 rows at 32 rotations take 4,096 cycles when every group of eight points falls in eight distinct banks. The result unit keeps the best score and rotation of each candidate, finds the local maxima that reach SCORE_THRESH, and sends the four highest on the result port.
 
-The pixel port is closed during scoring, because the banks have one port each. The template port stays open, and a new set loads into the idle half of the template store while the other half is scored. The new set is used from the next window on.
+The pixel port is closed during scoring, because the banks have one port each. A new set loads into the idle half of the template store while the other half is scored. Once the new set is complete, the template port closes until the scoring ends, and the new set is used from the next scoring start on.
 
 Function
 --------
@@ -249,8 +249,8 @@ Each reset is active low and goes through a two-flop synchronizer of its own dom
 
 A reset of one domain alone does the following:
 
-* Core reset. All core state clears. Both template sets and the map are marked empty, result words are dropped and the window count restarts. While the reset lasts, ``pix_ready``, ``tpl_ready`` and ``res_valid`` are low, STATUS.CORE_RESET is 1, and the control port refuses commands with SLVERR. Control registers keep their values. After the reset, each port discards beats until one arrives with its first flag.
-* Control reset. The control registers return to their reset values, a transfer in flight is dropped, and while the reset lasts every AXI ready and valid output is low. The core carries on. A window in progress keeps the thresholds that it sampled, and a BIST run in progress completes.
+* Core reset. All core state clears. Both template sets and the map are marked empty, result words are dropped and the window count restarts. While the reset lasts, ``pix_ready``, ``tpl_ready`` and ``res_valid`` are low, STATUS.CORE_RESET is 1, and the control port refuses commands with SLVERR. MAG_THRESH and SCORE_THRESH keep their values. STATUS (PIX_ERROR and TPL_ERROR included), BIST_FAIL, MAP_CYCLES and SCORE_CYCLES show core state and are cleared with it. After the reset, each port discards beats until one arrives with its first flag.
+* Control reset. MAG_THRESH and SCORE_THRESH return to their reset values, a transfer in flight is dropped, and while the reset lasts every AXI ready and valid output is low. The core carries on. A window in progress keeps the thresholds that it sampled, and a BIST run in progress completes. STATUS (PIX_ERROR and TPL_ERROR included), BIST_FAIL, MAP_CYCLES and SCORE_CYCLES show core state and keep it.
 
 Scan and test
 -------------
@@ -297,7 +297,7 @@ Outline. The outline is fixed from the frozen netlist (see RTL freeze). Its synt
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen as of the RTL of commit 832e991, the last commit that changed a design file. The reports of the first full pass (structure, crossings, gatesim, coverage and mutants) called for no RTL change: the inputs and outputs that structure finds unread or constant are those the interface guide leaves unused or fixes at zero. The misses of that pass lie in the layout, and, for the rtl check, in the synthesized netlist's names of some registers (runs/2026-12-21-first-pass.rst); none calls for an RTL change. Any later RTL change needs a reason from a report, a review or a failing test, and is recorded with it. The closure run needed none: the names were fixed in synthesis, which now maps arrays to registers before optimizing, and the rtl check then passed (runs/2026-12-21-closure-run.rst). The misses that remain lie in the layout.
+The RTL is frozen as of the design files of commit 0a3f886. The reports of the first full pass (structure, crossings, gatesim, coverage and mutants) called for no RTL change, since the inputs and outputs that structure finds unread or constant are those the interface guide leaves unused or fixes at zero (run record "First full pass: routed design and the whole sign-off"). Two failing cases changed the RTL after that, each with a bench run that fails without the change. The template store no longer lets a load overwrite a complete set that a later scoring start uses (commit a454932), and the front end keeps MAP_BUSY high after a pixel framing error until the rows taken before it are written to the map (commit 0a3f886). Any further RTL change needs a reason from a report, a review or a failing test, and is recorded with it.
 
 Timing at the ports. Pixel inputs and outputs have 2.9 ns of the 7.14 ns period outside the block, templates and results 3.6 ns, and the control port 6.4 ns of its 14.29 ns period. Each port is registered at its edge, so each budget leaves more than 2.5 ns inside the block for wire and one gate.
 
