@@ -17,8 +17,12 @@ set eco(hold_margin) 0.03
 set eco(hold_spare) 0.06
 
 # Aim the latest register 0.2 ns after the median at slow, 0.5 ns after the earliest register on the routed
-# database of commit 94951b8, since the hoisted inputs' new wires come on top and the skew limit is 0.6 ns.
+# database of commit 94951b8, since the hoisted inputs' new wires come on top and the skew limit is 0.6 ns. A move
+# to a driver farther than 150 um is not made: in that database's first ECO round the hoist made 101 moves, some
+# of them to drivers across a bank, and the latest register came out at 2.787 ns on the new wires against 2.485
+# ns before routing.
 set eco(hoist_late) 0.20
+set eco(hoist_reach) 150
 
 set arguments [list -droute_end_iter $route(detail_iterations) -output_drc [file join $out drc.rpt] -verbose 1]
 
@@ -182,12 +186,12 @@ proc register_window {} {
 
 # Hang late branches higher on extracted wires
 # The clock-tree stage hung each gate on placement estimates, which give the long level nets below some gates
-# a fraction of their routed delay. Each gate or trunk buffer, deepest first, whose latest register arrives
-# more than eco(hoist_late) after the median of the registers at slow moves its clock input up the trunk, one
-# level at a time, while its earliest register stays at or after the earliest register of the tree. A level at
-# the fanout limit stops it. A buffer that drove only the moved input is freed, and goes once the repairs
-# have timed the round, since taking it out among the timer's extracted parasitics crashed the tool. The buf_2
-# balance stages are not moved, since their delay is their purpose, but a late branch can pass one by.
+# a fraction of their routed delay. Each gate or tree buffer, deepest first, whose latest register arrives more
+# than eco(hoist_late) after the median of the registers at slow moves its clock input up the trunk, one level
+# at a time, while its earliest register stays at or after the earliest register of the tree. A level at the
+# fanout limit stops it, as do a net that the move would leave without loads and a new driver beyond
+# eco(hoist_reach), whose wire would take back the saving. The buf_2 balance stages are not moved, since their
+# delay is their purpose.
 proc registers_below {inst} {
     set times {}
     set pending [list [$inst findITerm [expr {[is_clock_gate $inst] ? "GCLK" : "X"}]]]
@@ -210,7 +214,8 @@ proc registers_below {inst} {
 }
 
 proc hoist_late_branches {round} {
-    global cts
+    global cts eco
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     lassign [register_window] first last
     set median [register_median clk]
     set candidates {}
@@ -225,19 +230,21 @@ proc hoist_late_branches {round} {
         }
     }
     set moves 0
-    set unloaded {}
     foreach inst [lreverse $candidates] {
         set input [clock_input $inst]
+        lassign [$inst getLocation] x y
         while 1 {
             set times [registers_below $inst]
             if {![llength $times]} break
-            if {[tcl::mathfunc::max {*}$times] <= $median + $::eco(hoist_late)} break
+            if {[tcl::mathfunc::max {*}$times] <= $median + $eco(hoist_late)} break
             set net [$input getNet]
             set driver [driver_inst $net]
-            if {$driver eq "NULL" || ![is_tree_buffer $driver]} break
-            set alone [expr {[llength [sinks_of $net]] == 1}]
+            if {$driver eq "NULL" || ![is_tree_buffer $driver] || [llength [sinks_of $net]] < 2} break
             set parent [[clock_input $driver] getNet]
-            if {!$alone && [llength [sinks_of $parent]] >= $cts(cluster_size)} break
+            set source [driver_inst $parent]
+            if {$source eq "NULL" || [llength [sinks_of $parent]] >= $cts(cluster_size)} break
+            lassign [$source getLocation] source_x source_y
+            if {abs($source_x - $x) + abs($source_y - $y) > $eco(hoist_reach) * $dbu} break
             set saving [expr {[register_arrival $input] - [register_arrival [clock_input $driver]]}]
             if {$saving <= 0 || [tcl::mathfunc::min {*}$times] - $saving < $first} break
             $input disconnect
@@ -249,19 +256,12 @@ proc hoist_late_branches {round} {
                 $input connect $net
                 break
             }
-
-            # Free a buffer that the move left without loads
-            if {$alone} {
-                [clock_input $driver] disconnect
-                lappend unloaded $driver
-            }
             incr moves
         }
     }
     lassign [register_window] first last
-    puts [format "Branch hoist %s: register median %.3f ns, %d moves, %d buffers freed, registers then %.3f to %.3f ns before routing" \
-        $round $median $moves [llength $unloaded] $first $last]
-    return $unloaded
+    puts [format "Branch hoist %s: register median %.3f ns, %d moves, registers then %.3f to %.3f ns before routing" \
+        $round $median $moves $first $last]
 }
 
 extract_wires "Routed"
@@ -290,7 +290,7 @@ for {set round 1} {$round <= $eco(rounds)} {incr round} {
     speed_up_late_leaves eco$round {}
 
     # Hang the branches that stay late higher up the trunk
-    set unloaded [hoist_late_branches eco$round]
+    hoist_late_branches eco$round
 
     # Raise the SRAM leaves that lead the latest register by more than the skew allows
     # Only these few leaves get stages, so the hold repair below sees new misses at their SRAMs' inputs only.
@@ -315,13 +315,6 @@ for {set round 1} {$round <= $eco(rounds)} {incr round} {
     repair_timing -setup -setup_margin $eco(setup_margin) -max_utilization $max_utilization
     repair_timing -hold -hold_margin $eco(hold_margin) -max_utilization $max_utilization -max_buffer_percent 5
     repair_nets $max_utilization
-
-    # Take out the tree buffers that the hoist freed
-    foreach inst $unloaded {
-        set net [[$inst findITerm X] getNet]
-        odb::dbInst_destroy $inst
-        if {$net ne "NULL"} { odb::dbNet_destroy $net }
-    }
     step_done "repair, round $round"
 
     # Legalize new and resized cells only
