@@ -137,3 +137,13 @@ The plan was reviewed by reading, before any design work, for faults in ordinary
      - Found in the scheduler's design. The plan says that a pass with uneven orientations takes as many cycles as its busiest bank. A window of 16 points cannot see a bank's later points when one orientation is bunched in the set: a rectangle traced edge by edge takes 41 cycles a pass, not 32, and sets from real shapes score 10 to 60% above the busiest-bank count.
      - None in the hardware: a window of all 64 points would not close the select-and-refill loop in one cycle. The specification (Scoring) states the lower and upper bounds, and the 4,096-cycle throughput for distinct banks is met.
      - Bench runs ``+test=dr1``, ``+test=random`` and ``+test=stall`` hold SCORE_CYCLES between the busiest-bank count and 64 cycles a pass plus 16, and print each uneven set's share of that count. The distinct-bank, 9/7, one-orientation and scheduling sets must stay within 16 cycles of the count, there and in ``+test=windows``.
+   * - IM-2
+     - serious
+     - Found in the template store after release 1.1. A load always went to the half that was not the scoring set, which is the half of a waiting set, and the first beat of every new set cleared the waiting flag. A complete set followed by a load that ended early or paused was lost: after a core reset the next window was never scored, and after a scored window the next one was scored with the older set.
+     - A waiting set becomes the scoring set whenever no scoring reads the store, so a load always has a free half, and the waiting set changes only when a newer set completes. While one set is scored and another waits, ``tpl_ready`` is low until the scoring ends (interface guide, Template set).
+     - Bench run ``+test=tpl_sets``, at ``LANES`` = 2 and, under ``make assertions``, at 4. Two assertions in the template store check that no beat lands while both halves are in use.
+   * - IM-3
+     - major
+     - Found in the front end after release 1.1. After a pixel framing error, MAP_BUSY and the BIST idle check fell in the cycle of the error while the rows taken before it were still being written to the response banks, so a BIST start 2 to 7 cycles later met those writes, against the macros' BIST entry rule.
+     - The window stays active until the Sobel stages are empty and the spread unit has no row to compute or write (interface guide, STATUS).
+     - Bench run ``+test=bist_drain``, at both lane counts as above, with the SRAM wrappers' assertions.

@@ -26,8 +26,8 @@ Testbench
      - The 9/7, rectangle and one-orientation templates of the design review.
    * - ``+test=reset_core``
      - Core reset alone at several offsets in the cycle, during map build, scoring, template load and result output; an access in the first cycle after it; cut streams dropped and the next complete window and set kept.
-   * - ``+test=reset_ctrl``
-     - Control reset alone at several offsets, with the AXI master reset together; the core carries on.
+   * - ``+test=reset_ctrl +then=test_reset``
+     - Control reset alone at several offsets, with the AXI master reset together; the core carries on. The run then resets the bench and runs ``test_reset`` (below), since sign-off's design check allows twelve bench runs.
    * - ``+test=stall``
      - Back-pressure on ``res_ready`` and gaps on both input ports.
    * - ``+test=axi``
@@ -38,7 +38,11 @@ Testbench
      - First and last flags at the wrong place on both input ports, and the sticky error bits.
    * - ``+test=windows``
      - Seventeen windows back to back, the window number wrapping from 15 to 0, probe windows for the spread, and eight 9/7 sets with one busy bank each.
-   * - ``+test=test_reset``
+   * - ``+test=tpl_sets``
+     - A complete set followed 0 to 20 cycles later by a load that ends early (first and last on one beat, or last on beat 2 to 300) right after reset, then by a load that ends early or pauses after 1 to 400 beats, after a scored window and while a window is scored. SET_READY must stay 1, and the next window must be scored with the complete set (its words against the model's).
+   * - ``+test=bist_drain``
+     - A window of k whole rows (k from 5 to 62) at full rate and an early ``pix_last`` on the next beat, then a BIST start whose idle check falls 2 to 4 and 5 to 7 cycles after that beat. Each start must be refused with SLVERR and MAP_BUSY read as 1 at the check, and a start 100 or more cycles later must be accepted and pass.
+   * - ``test_reset``
      - Resets with ``test_mode`` at 1: ``rst_n`` alone, ``ctrl_rst_n`` alone and both, each falling mid-cycle with a response held. The domain's ports must go to their reset values before its next clock edge (the bypassed synchronizer), the other domain must carry on, and a window, a set and a read started in the first cycle after the release must be kept. It then returns to ``test_mode`` 0 and loads a whole set.
 
 ``signoff run signoff/tarifa_sm.toml --only lock,design,bench,coverage,mutants`` runs the bench, measures line and branch coverage, and draws mutants. At commit cd5a553 all ten runs passed in 15.5 s, coverage passed, and 29 of 30 mutants over all modules and 20 of 20 in control logic were caught.
@@ -56,7 +60,7 @@ Own checks
    * - ``make fourstate``
      - Icarus simulation of the RTL in four-state logic: no control output is unknown after reset. It was seen to fail with an input left undriven.
    * - ``make assertions``
-     - Every bench run of the sign-off's list, built by Verilator with the RTL assertions compiled in (the SRAM wrappers' one-cycle rule, the scheduler and the template store, eight in all). Each run must end in ``BENCH PASS`` with no assertion failure, and counters beside each assertion must show that it was exercised. It runs in CI. It was seen to fail on a copy of the 256x48 wrapper with one assertion inverted (two runs failed at that line).
+     - Every bench run of the sign-off's list, built by Verilator with the RTL assertions compiled in (the SRAM wrappers' one-cycle rule, the scheduler and the template store, ten in all). Each run must end in ``BENCH PASS`` with no assertion failure, and counters beside each assertion must show that it was exercised. It also runs ``+test=tpl_sets`` and ``+test=bist_drain`` on a copy of the top with ``LANES`` = 4. It runs in CI. It was seen to fail on a copy of the 256x48 wrapper with one assertion inverted (two runs failed at that line).
    * - ``make bist-fault``
      - BIST with a faulty macro model (a stuck bit in one bank, a short between bits 7 and 8 of one template macro): BIST flags exactly those macros, and the short only in the second background. It was seen to fail when told to expect another macro. ``NETLIST=path`` runs it on a netlist.
    * - ``make scan-shift``
@@ -69,4 +73,4 @@ Own checks
 Not covered
 -----------
 
-Sign-off's bench builds without ``--assert``, so the RTL assertions are checked by ``make assertions`` alone, on the RTL and with the kit's SRAM models, not on a netlist. The bench does not run ``LANES`` = 4, which the design is not built with. Resets with ``test_se`` at 1 are not simulated.
+The RTL assertions are evaluated in sign-off's bench too (its run of ``+test=bist_drain`` stopped on the SRAM wrapper's assertion before the front end was mended), but only ``make assertions`` shows that each one was exercised, and none is checked on a netlist. The sign-off bench runs ``LANES`` = 2 only, the configuration that is built, and ``make assertions`` runs two tests at ``LANES`` = 4. Resets with ``test_se`` at 1 are not simulated.
