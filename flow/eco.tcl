@@ -16,14 +16,6 @@ set eco(setup_margin) 0.03
 set eco(hold_margin) 0.03
 set eco(hold_spare) 0.06
 
-# Aim the latest register 0.2 ns after the median at slow, 0.5 ns after the earliest register on the routed
-# database of commit 94951b8, since the hoisted inputs' new wires come on top and the skew limit is 0.6 ns. A move
-# to a driver farther than 150 um is not made: in that database's first ECO round the hoist made 101 moves, some
-# of them to drivers across a bank, and the latest register came out at 2.787 ns on the new wires against 2.485
-# ns before routing.
-set eco(hoist_late) 0.20
-set eco(hoist_reach) 150
-
 set arguments [list -droute_end_iter $route(detail_iterations) -output_drc [file join $out drc.rpt] -verbose 1]
 
 # Time on extracted parasitics
@@ -184,86 +176,6 @@ proc register_window {} {
     return [list $first $last]
 }
 
-# Hang late branches higher on extracted wires
-# The clock-tree stage hung each gate on placement estimates, which give the long level nets below some gates
-# a fraction of their routed delay. Each gate or tree buffer, deepest first, whose latest register arrives more
-# than eco(hoist_late) after the median of the registers at slow moves its clock input up the trunk, one level
-# at a time, while its earliest register stays at or after the earliest register of the tree. A level at the
-# fanout limit stops it, as do a net that the move would leave without loads and a new driver beyond
-# eco(hoist_reach), whose wire would take back the saving. The buf_2 balance stages are not moved, since their
-# delay is their purpose.
-proc registers_below {inst} {
-    set times {}
-    set pending [list [$inst findITerm [expr {[is_clock_gate $inst] ? "GCLK" : "X"}]]]
-    while {[llength $pending]} {
-        set net [[lindex $pending 0] getNet]
-        set pending [lrange $pending 1 end]
-        if {$net eq "NULL"} continue
-        foreach iterm [sinks_of $net] {
-            set sink [$iterm getInst]
-            if {[is_tree_buffer $sink]} {
-                lappend pending [$sink findITerm X]
-            } elseif {[is_clock_gate $sink]} {
-                if {[$iterm getMTerm] eq [[$sink getMaster] findMTerm CLK]} { lappend pending [$sink findITerm GCLK] }
-            } elseif {![[$sink getMaster] isBlock] && [[$sink getMaster] getName] ne $::route(diode)} {
-                lappend times [register_arrival $iterm]
-            }
-        }
-    }
-    return $times
-}
-
-proc hoist_late_branches {round} {
-    global cts eco
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    lassign [register_window] first last
-    set median [register_median clk]
-    set candidates {}
-    foreach net [tree_nets clk 1] {
-        foreach iterm [sinks_of $net] {
-            set inst [$iterm getInst]
-            if {[is_clock_gate $inst] && [$iterm getMTerm] eq [[$inst getMaster] findMTerm CLK]} {
-                lappend candidates $inst
-            } elseif {[is_tree_buffer $inst] && [[$inst getMaster] getName] ne $cts(trim_buffer)} {
-                lappend candidates $inst
-            }
-        }
-    }
-    set moves 0
-    foreach inst [lreverse $candidates] {
-        set input [clock_input $inst]
-        lassign [$inst getLocation] x y
-        while 1 {
-            set times [registers_below $inst]
-            if {![llength $times]} break
-            if {[tcl::mathfunc::max {*}$times] <= $median + $eco(hoist_late)} break
-            set net [$input getNet]
-            set driver [driver_inst $net]
-            if {$driver eq "NULL" || ![is_tree_buffer $driver] || [llength [sinks_of $net]] < 2} break
-            set parent [[clock_input $driver] getNet]
-            set source [driver_inst $parent]
-            if {$source eq "NULL" || [llength [sinks_of $parent]] >= $cts(cluster_size)} break
-            lassign [$source getLocation] source_x source_y
-            if {abs($source_x - $x) + abs($source_y - $y) > $eco(hoist_reach) * $dbu} break
-            set saving [expr {[register_arrival $input] - [register_arrival [clock_input $driver]]}]
-            if {$saving <= 0 || [tcl::mathfunc::min {*}$times] - $saving < $first} break
-            $input disconnect
-            $input connect $parent
-
-            # Undo a move that the timer puts before the earliest register
-            if {[tcl::mathfunc::min {*}[registers_below $inst]] < $first} {
-                $input disconnect
-                $input connect $net
-                break
-            }
-            incr moves
-        }
-    }
-    lassign [register_window] first last
-    puts [format "Branch hoist %s: register median %.3f ns, %d moves, registers then %.3f to %.3f ns before routing" \
-        $round $median $moves $first $last]
-}
-
 extract_wires "Routed"
 step_done "extraction"
 
@@ -288,9 +200,6 @@ for {set round 1} {$round <= $eco(rounds)} {incr round} {
     # leaves, the SRAM leaves too, on extracted wires found 687 and 752 hold misses, put in 622 and 677 delay
     # cells, and the detailed router found no access point on 34 of them.
     speed_up_late_leaves eco$round {}
-
-    # Hang the branches that stay late higher up the trunk
-    hoist_late_branches eco$round
 
     # Raise the SRAM leaves that lead the latest register by more than the skew allows
     # Only these few leaves get stages, so the hold repair below sees new misses at their SRAMs' inputs only.
