@@ -39,7 +39,7 @@ Testbench
    * - ``+test=windows``
      - Seventeen windows back to back, the window number wrapping from 15 to 0, probe windows for the spread, and eight 9/7 sets with one busy bank each.
    * - ``+test=tpl_sets``
-     - A complete set followed 0 to 20 cycles later by a load that ends early (first and last on one beat, or last on beat 2 to 300) right after reset, then by a load that ends early or pauses after 1 to 400 beats, after a scored window and while a window is scored. SET_READY must stay 1, and the next window must be scored with the complete set (its words against the model's).
+     - A complete set followed 0 to 20 cycles later by a load that ends early (first and last on one beat, or last on beat 2 to 300) right after reset, then by a load that ends early or pauses after 1 to 400 beats, after a scored window and while a window is scored. SET_READY must stay 1, and the next window must be scored with the complete set (its words against the model's). Last, a set completes from two cycles before to two cycles after a scoring start that the bench times by the last result word of the window before, with a broken load of invalid points offered straight behind it, and the window at that start must use the set only when its last beat came at an earlier edge, the next window must use it, and ``tpl_ready`` must hold the broken load back for exactly as long as the interface guide gives.
    * - ``+test=bist_drain``
      - A window of k whole rows (k from 5 to 62) at full rate and an early ``pix_last`` on the next beat, then a BIST start whose idle check falls 2 to 4 and 5 to 7 cycles after that beat. Each start must be refused with SLVERR and MAP_BUSY read as 1 at the check, and a start 100 or more cycles later must be accepted and pass.
    * - ``test_reset``

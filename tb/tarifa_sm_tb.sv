@@ -33,9 +33,9 @@ module tarifa_sm_tb;
   localparam logic [31:0] BIST_START = 32'h1;
   localparam logic [31:0] CLEAR_ERRORS = 32'h2;
 
-  // Cases of the reference model, then the bench's own scheduling sets
+  // Cases of the reference model, then the bench's own sets
   localparam int FILE_CASES = 19;
-  localparam int CASES = 27;
+  localparam int CASES = 31;
   localparam int VIRUS = 0;
   localparam int VIRUS_B = 1;
   localparam int RAND0 = 2;
@@ -47,6 +47,10 @@ module tarifa_sm_tb;
   localparam int EDGE = 15;
   localparam int SPREAD0 = 16;
   localparam int SCHED0 = 19;
+  localparam int VIRUS_SWAP = 27;
+  localparam int VIRUS_B_SWAP = 28;
+  localparam int VIRUS_SWAP_HIGH = 29;
+  localparam int EMPTY = 30;
   localparam int MAX_WINDOWS = 64;
 
   // Ports of the block
@@ -237,6 +241,10 @@ module tarifa_sm_tb;
       SPREAD0, SPREAD0 + 1, SPREAD0 + 2: return $sformatf("spread%0d", c - SPREAD0);
       SCHED0, SCHED0 + 1, SCHED0 + 2, SCHED0 + 3, SCHED0 + 4, SCHED0 + 5, SCHED0 + 6, SCHED0 + 7:
         return $sformatf("sched%0d", c - SCHED0);
+      VIRUS_SWAP: return "virus_swap";
+      VIRUS_B_SWAP: return "virus_b_swap";
+      VIRUS_SWAP_HIGH: return "virus_swap_high";
+      EMPTY: return "empty";
       default: return $sformatf("rand%0d", c - RAND0);
     endcase
   endfunction
@@ -308,6 +316,65 @@ module tarifa_sm_tb;
   task automatic load_cases();
     for (int c = 0; c < FILE_CASES; c++) load_case(c);
     for (int busy = 0; busy < 8; busy++) make_sched_set(SCHED0 + busy, busy);
+    make_swapped_case(VIRUS_SWAP, VIRUS);
+    make_swapped_case(VIRUS_B_SWAP, VIRUS_B);
+    make_high_case();
+    make_empty_case();
+  endtask
+
+  // Copy a case with rotation 0 swapped for the rotation of all its peaks
+  // The best scores stay as they are, and every peak then reports rotation 0, the lowest rotation that reaches it.
+  task automatic make_swapped_case(input int c, input int from);
+    int rotation;
+    rotation = int'(case_result[from][0][27:23]);
+    for (int k = 0; k < case_words[from]; k++) begin
+      if (case_result[from][k][30] || rotation == 0 || int'(case_result[from][k][27:23]) != rotation) begin
+        fail($sformatf("case %s: its peaks do not share one rotation above 0", case_name(from)));
+        finish_run();
+      end
+    end
+    for (int b = 0; b < 1024; b++) window_data[c][b] = window_data[from][b];
+    for (int b = 0; b < 512; b++) template_data[c][b] = template_data[from][b];
+    for (int b = 0; b < 16; b++) begin
+      template_data[c][b] = template_data[from][16 * rotation + b];
+      template_data[c][16 * rotation + b] = template_data[from][b];
+    end
+    case_mag[c] = case_mag[from];
+    case_score[c] = case_score[from];
+    case_words[c] = case_words[from];
+    for (int k = 0; k < 4; k++) begin
+      case_result[c][k] = case_result[from][k];
+      if (k < case_words[c]) case_result[c][k][27:23] = 5'd0;
+    end
+    case_issue[c] = issue_cycles(c);
+    note($sformatf("case %s: %s with rotations 0 and %0d swapped", case_name(c), case_name(from), rotation));
+  endtask
+
+  // Score the swapped virus set at the threshold of virus_b, which lies above its best score
+  // The first candidate in raster order with the best score is always a peak, so the highest peak gives that score.
+  task automatic make_high_case();
+    if (case_result[VIRUS][0][30] || case_result[VIRUS][0][22:14] >= case_score[VIRUS_B]) begin
+      fail("case virus: its best score is not below the threshold of virus_b");
+      finish_run();
+    end
+    for (int b = 0; b < 1024; b++) window_data[VIRUS_SWAP_HIGH][b] = window_data[VIRUS_SWAP][b];
+    for (int b = 0; b < 512; b++) template_data[VIRUS_SWAP_HIGH][b] = template_data[VIRUS_SWAP][b];
+    case_mag[VIRUS_SWAP_HIGH] = case_mag[VIRUS_SWAP];
+    case_score[VIRUS_SWAP_HIGH] = case_score[VIRUS_B];
+    case_words[VIRUS_SWAP_HIGH] = 1;
+    case_result[VIRUS_SWAP_HIGH] = '{32'hC000_0000, 32'h0, 32'h0, 32'h0};
+    case_issue[VIRUS_SWAP_HIGH] = case_issue[VIRUS_SWAP];
+  endtask
+
+  // Make a set of invalid points on a flat window, which gives one none word
+  task automatic make_empty_case();
+    for (int b = 0; b < 1024; b++) window_data[EMPTY][b] = 32'h8080_8080;
+    for (int b = 0; b < 512; b++) template_data[EMPTY][b] = 64'h0;
+    case_mag[EMPTY] = 11'h080;
+    case_score[EMPTY] = 9'h080;
+    case_words[EMPTY] = 1;
+    case_result[EMPTY] = '{32'hC000_0000, 32'h0, 32'h0, 32'h0};
+    case_issue[EMPTY] = issue_cycles(EMPTY);
   endtask
 
   // Make a set with nine points of orientation busy and seven of another in every rotation, on a flat window
@@ -1162,16 +1229,25 @@ module tarifa_sm_tb;
     stream_pixels(c, from, to, first_at, last_at, -1, sent);
   endtask
 
-  // Send template beats; sent = beats taken
-  task automatic send_template(input int c, input int from, input int to, input int first_at, input int last_at,
-                               output int sent);
-    int id;
+  // Queue template beats for the driver, and wait for them; sent = beats taken
+  task automatic queue_template(input int c, input int from, input int to, input int first_at, input int last_at,
+                                output int id);
     id = tpl_issued;
     tpl_issued++;
     tpl_commands.push_back({c, from, to, first_at, last_at, 32'hFFFF_FFFF});
     ->tpl_queued;
+  endtask
+
+  task automatic wait_template(input int id, output int sent);
     while (tpl_completed <= id) @(tpl_done);
     sent = tpl_sent_log[id % 64];
+  endtask
+
+  task automatic send_template(input int c, input int from, input int to, input int first_at, input int last_at,
+                               output int sent);
+    int id;
+    queue_template(c, from, to, first_at, last_at, id);
+    wait_template(id, sent);
   endtask
 
   // Send a whole template set
@@ -2807,6 +2883,173 @@ module tarifa_sm_tb;
     repeat (8) @(negedge clk);
   endtask
 
+  // Count one edge from the last result word of a window to the scoring start that it frees, as the result unit
+  // and the sequencer give it. The interface guide leaves this latency open, so the offsets run two cycles either side.
+  localparam int START_AFTER_WORD = 1;
+
+  // Take every result word of a window but the last, then hold the result port
+  task automatic take_all_but_last(input int w);
+    @(posedge clk);
+    while (win_words[w] < case_words[win_case[w]] - 1) begin
+      res_hold = 1'b0;
+      @(posedge clk);
+    end
+    res_hold = 1'b1;
+  endtask
+
+  // Take the last result word at the falling edge of word_cycle and offer a set's last beat at that of beat_cycle,
+  // with a broken load of invalid points queued straight behind the beat
+  task automatic timed_last_beat(input int word_cycle, input int set, input int beat_cycle, input int length,
+                                 input bit pause, output int last_id, output int broken_id);
+    fork
+      begin
+        while (cycle < word_cycle - 1) @(negedge clk);
+        @(posedge clk);
+        res_hold = 1'b0;
+        @(posedge clk);
+        res_hold = 1'b1;
+      end
+      begin
+        while (cycle < beat_cycle - 1) @(negedge clk);
+        @(posedge clk);
+        queue_template(set, 511, 511, -1, 511, last_id);
+        queue_template(EMPTY, 0, length - 1, 0, pause ? -1 : length - 1, broken_id);
+      end
+    join
+  endtask
+
+  // Window 2 is scored at the threshold of virus_b, so the swapped virus set gives a none word there
+  function automatic int high_case(input int set);
+    return (set == VIRUS_SWAP) ? VIRUS_SWAP_HIGH : set;
+  endfunction
+
+  // Complete a set at an offset from the scoring start of window 2 while window 1 waits for its last result word
+  // The broken load behind it carries invalid points. Every point of rotation 0 adds to the peaks of both swapped
+  // sets, so a beat of that load written over the next set changes the words of the window scored with it.
+  task automatic set_at_start(input int offset, input int current, input int next, inout int w1);
+    int w2;
+    int w3;
+    int used;
+    int length;
+    bit pause;
+    int last_id;
+    int broken_id;
+    int sent;
+    int word_cycle;
+    int beat_cycle;
+    int start_cycle;
+    int broken_first;
+    string ending;
+    logic [31:0] value;
+
+    // send window 2 and the next set but its last beat
+    note($sformatf("offset %0d: window %0d scored with %s, %s loading", offset, w1, case_name(current),
+                   case_name(next)));
+    w2 = new_window(high_case(current), 1'b1);
+    fork
+      send_window(w2);
+      send_template(next, 0, 510, 0, -1, sent);
+    join
+    if (sent != 511) fail($sformatf("%0d of 511 beats of %s taken", sent, case_name(next)));
+    write_score(VIRUS_B_SWAP);
+
+    // wait until the map of window 2 is full and held back by the last word of window 1
+    value = '0;
+    for (int i = 0; i < 100 && !value[MAP_FULL]; i++) read_status(value);
+    if ((value & 32'h0000_007E) != 32'h0000_0074)
+      fail($sformatf("STATUS %08h before the timed start: expected MAP_FULL, RESULTS, TPL_LOADING and SET_READY alone",
+                     value));
+    take_all_but_last(w1);
+
+    // time the last word and the last beat
+    @(negedge clk);
+    beat_cycle = cycle + 8;
+    word_cycle = beat_cycle - START_AFTER_WORD - offset;
+    length = 1 + $urandom_range(7);
+    pause = 1'($urandom_range(1));
+    timed_last_beat(word_cycle, next, beat_cycle, length, pause, last_id, broken_id);
+    wait_template(last_id, sent);
+    if (sent != 1 || tpl_last_cycle != beat_cycle)
+      fail($sformatf("the last beat of %s was taken at cycle %0d, not when offered at %0d", case_name(next),
+                     tpl_last_cycle, beat_cycle));
+    wait_window_or_last(w1, 50);
+    if (last_done_cycle != word_cycle)
+      fail($sformatf("the last word of window %0d was taken at cycle %0d, not at %0d", w1, last_done_cycle, word_cycle));
+    start_cycle = word_cycle + START_AFTER_WORD;
+
+    // expect the set whose last beat came before the start
+    used = (beat_cycle < start_cycle) ? next : current;
+    win_case[w2] = high_case(used);
+    note($sformatf("last word at cycle %0d, scoring start at %0d, last beat of %s at %0d: window %0d must use %s",
+                   word_cycle, start_cycle, case_name(next), beat_cycle, w2, case_name(used)));
+
+    // score window 3 with the next set unless window 2 used it
+    if (used == next) begin
+      wait_template(broken_id, sent);
+      broken_first = tpl_first_cycle;
+      w3 = w2;
+    end else begin
+      res_hold = 1'b0;
+      repeat (4) @(negedge clk);
+      write_score(next);
+      w3 = new_window(next, 1'b1);
+      fork
+        begin
+          wait_window_or_last(w2, 20000);
+          res_hold = 1'b1;
+        end
+        begin
+          wait_template(broken_id, sent);
+          broken_first = tpl_first_cycle;
+        end
+        send_window(w3);
+      join
+    end
+    if (sent != length) fail($sformatf("broken load: %0d of %0d beats taken", sent, length));
+    ending = pause ? "then a pause" : "tpl_last on the last";
+    note($sformatf("broken load of %0d beats, %s, its first beat taken %0d cycles after the last beat of %s", length,
+                   ending, broken_first - beat_cycle, case_name(next)));
+
+    // check tpl_ready low for one cycle after the last beat, and while the set waits
+    // STATUS.SCORING falls 36 cycles before res_valid rises, and the waiting beat is taken at the edge after it.
+    if (used == next && broken_first != beat_cycle + 2)
+      fail($sformatf("the first beat behind the last beat of %s was taken %0d cycles after it, expected 2",
+                     case_name(next), broken_first - beat_cycle));
+    if (used == current && broken_first != win_res_first[w2] - 36)
+      fail($sformatf("the first beat behind the last beat of %s was taken %0d cycles before the first result word of window %0d, expected 36",
+                     case_name(next), win_res_first[w2] - broken_first, w2));
+    w1 = w3;
+  endtask
+
+  // Sweep the last beat of a set over the scoring start, sets alternating
+  task automatic sets_at_start();
+    int w1;
+    int current;
+    int next;
+    int swap;
+    logic [31:0] value;
+    fresh_core();
+    current = $urandom_range(1) ? VIRUS_SWAP : VIRUS_B_SWAP;
+    next = (current == VIRUS_SWAP) ? VIRUS_B_SWAP : VIRUS_SWAP;
+    write_thresholds(high_case(current));
+    send_set(current);
+    res_hold = 1'b1;
+    w1 = new_window(high_case(current), 1'b1);
+    send_window(w1);
+    for (int offset = -2; offset <= 2; offset++) begin
+      set_at_start(offset, current, next, w1);
+      swap = current;
+      current = next;
+      next = swap;
+    end
+    res_hold = 1'b0;
+    wait_window_or_last(w1, 20000);
+    read_status(value);
+    if (!value[SET_READY] || value[SCORING] || value[RESULTS])
+      fail($sformatf("STATUS %08h after the sweep: expected SET_READY and the core idle", value));
+    write_expect(ADDR_COMMAND, CLEAR_ERRORS, 4'hF, OKAY, "CLEAR_ERRORS");
+  endtask
+
   // A complete set stays in use when a later load breaks
   task automatic test_tpl_sets();
     int w;
@@ -2886,6 +3129,10 @@ module tarifa_sm_tb;
     if (!value[SET_READY] || value[TPL_LOADING] != pause)
       fail($sformatf("STATUS %08h after case B': expected SET_READY and TPL_LOADING %0d", value, pause));
     write_expect(ADDR_COMMAND, CLEAR_ERRORS, 4'hF, OKAY, "CLEAR_ERRORS");
+
+    // a set completing at the scoring start, a load straight behind it
+    note("case C: the last beat of a set around a scoring start, a broken load back to back");
+    sets_at_start();
   endtask
 
   // Expect the idle check of a BIST start six clk cycles after the COMMAND write is taken, because the request
@@ -3046,7 +3293,7 @@ module tarifa_sm_tb;
       "framing": return 500.0;
       "windows": return 1000.0;
       "test_reset": return 40.0;
-      "tpl_sets": return 700.0;
+      "tpl_sets": return 800.0;
       "bist_drain": return 150.0;
       default: return 100.0;
     endcase
