@@ -45,7 +45,7 @@ Testbench
    * - ``test_reset``
      - Resets with ``test_mode`` at 1: ``rst_n`` alone, ``ctrl_rst_n`` alone and both, each falling mid-cycle with a response held. The domain's ports must go to their reset values before its next clock edge (the bypassed synchronizer), the other domain must carry on, and a window, a set and a read started in the first cycle after the release must be kept. It then returns to ``test_mode`` 0 and loads a whole set.
 
-``signoff run signoff/tarifa_sm.toml --only lock,design,bench,coverage,mutants`` runs the bench, measures line and branch coverage, and draws mutants. At commit cd5a553 all ten runs passed in 15.5 s, coverage passed, and 29 of 30 mutants over all modules and 20 of 20 in control logic were caught.
+``signoff run signoff/tarifa_sm.toml --only lock,design,bench,coverage,mutants`` runs the bench, measures line and branch coverage, and draws mutants. At commit c2c4ad0 all twelve runs passed in 9.1 s of simulation, coverage passed (99.8% of lines, 99.1% of branches), and 29 of 30 mutants over all modules and 20 of 20 in control logic were caught.
 
 The one survivor makes ``read_done`` of a response bank lose its reset. That flop is loaded from the reset read enable in every cycle, so it can differ only in the cycle after reset asserts, where it can enable one extra capture of the macro output. Neither reader of the capture register uses it without a later capture of its own: the scoring array only where a point was issued and read, and the BIST compare only after a BIST read. No test can therefore see the mutant.
 
