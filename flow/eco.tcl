@@ -194,12 +194,12 @@ for {set round 1} {$round <= $eco(rounds)} {incr round} {
     set guides [guide_map]
     global_route -start_incremental
 
-    # Speed up late clock leaves on extracted wires, without balancing
-    # The clock-tree stage balanced on placement estimates. Late leaves get stronger buffers on their path.
-    # The early leaves are not padded here: two trials on the release 1.1 routed database that balanced the
-    # leaves, the SRAM leaves too, on extracted wires found 687 and 752 hold misses, put in 622 and 677 delay
-    # cells, and the detailed router found no access point on 34 of them.
-    speed_up_late_leaves eco$round {}
+    # Leave the clock leaves as the tree stage built them
+    # Neither the late leaves are sped up nor the early ones padded. Upsizing the late leaves' buffers moves
+    # their pins, so their level nets are routed again: on the routed database of commit 94951b8 the level net
+    # of u_sched.g_slot[14]'s branch went from 0.455 to 0.861 pF, and its registers from 2.80 to 3.31 ns at
+    # slow. Padding the early leaves on the release 1.1 routed database found 687 and 752 hold misses in two
+    # trials, and the detailed router found no access point on 34 of their delay cells.
 
     # Raise the SRAM leaves that lead the latest register by more than the skew allows
     # Only these few leaves get stages, so the hold repair below sees new misses at their SRAMs' inputs only.
