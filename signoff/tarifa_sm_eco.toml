@@ -41,10 +41,10 @@ max = 7.5
 
 # Chip taps: TopMetal1 tap pads at 10, 30, 50, 70 and 90% of the die width, mid-height.
 # The pads sit on the nearest TopMetal1 strap of each rail, as the power stage reports them
-# for the outline of 3,685.44 x 937.44 um.
+# for the outline of 3,673.44 x 937.44 um.
 [power]
-sources.VDD = [["TopMetal1", 370.55, 468.72], ["TopMetal1", 1107.65, 468.72], ["TopMetal1", 1844.75, 468.72], ["TopMetal1", 2581.85, 468.72], ["TopMetal1", 3318.95, 468.72]]
-sources.VSS = [["TopMetal1", 362.87, 468.72], ["TopMetal1", 1099.97, 468.72], ["TopMetal1", 1837.07, 468.72], ["TopMetal1", 2574.17, 468.72], ["TopMetal1", 3311.27, 468.72]]
+sources.VDD = [["TopMetal1", 369.35, 468.72], ["TopMetal1", 1104.05, 468.72], ["TopMetal1", 1838.75, 468.72], ["TopMetal1", 2573.45, 468.72], ["TopMetal1", 3308.15, 468.72]]
+sources.VSS = [["TopMetal1", 361.67, 468.72], ["TopMetal1", 1096.37, 468.72], ["TopMetal1", 1831.07, 468.72], ["TopMetal1", 2565.77, 468.72], ["TopMetal1", 3300.47, 468.72]]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
