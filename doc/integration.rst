@@ -8,7 +8,7 @@ Unless a figure names another source, it comes from the second release run (run 
 Outline and pins
 ----------------
 
-The die is 3,685.44 x 937.44 um (3.455 mm2). The core is 3,665.28 x 914.76 um, inset 10.08 um from the west and east edges and 11.34 um from the south and north edges. The block uses Metal1 to Metal5 for signals and Metal5 and TopMetal1 for its supply grid. TopMetal2 belongs to the chip and carries no block metal, so you can route over the block on TopMetal2 only.
+The die is 3,673.44 x 937.44 um (3.444 mm2). The core is 3,653.28 x 914.76 um, inset 10.08 um from the west and east edges and 11.34 um from the south and north edges. The block uses Metal1 to Metal5 for signals and Metal5 and TopMetal1 for its supply grid. TopMetal2 belongs to the chip and carries no block metal, so you can route over the block on TopMetal2 only.
 
 Signal pins lie on three edges. The pixel port faces the front end on the north edge, and the template, result and control ports, the clocks and the resets face the fabric on the south edge, all on Metal2. The test port is on the west edge, on Metal3. The east edge has no pins. The supply pins are tap pads inside the outline (see Power).
 
@@ -65,7 +65,7 @@ Inside the block each reset pin reaches its synchronizer within 7.14 ns, with no
 Power
 -----
 
-The block has one supply, ``VDD`` at 1.2 V, with ``VSS``. The SRAM array supply is tied to ``VDD`` inside the block. The block's grid has Metal1 rails, horizontal Metal5 straps and vertical TopMetal1 straps of 3.68 um, with a VDD and VSS pair every 122.85 um.
+The block has one supply, ``VDD`` at 1.2 V, with ``VSS``. The SRAM array supply is tied to ``VDD`` inside the block. The block's grid has Metal1 rails, horizontal Metal5 straps and vertical TopMetal1 straps of 3.68 um, with a VDD and VSS pair every 122.45 um.
 
 Each rail has five tap pads on TopMetal1 at mid-height, one near 10, 30, 50, 70 and 90% of the die width. Each pad is 3.68 x 20 um and lies on the block's TopMetal1 strap of its rail nearest that point, so a VDD pad is about 2.0 um and a VSS pad about 5.7 um from the exact fraction. The VSS pad of each pair lies 7.68 um west of the VDD pad. The positions are in the supply table above and in the sign-off configuration of the block.
 

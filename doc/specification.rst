@@ -260,7 +260,7 @@ Every flop is a scan flop. Scan is stitched after placement into eight chains wh
 Floorplan and clocking
 ----------------------
 
-The outline is 4:1, east to west, between the image front end to the north and the fabric to the south. The die area is (cell area + macro area) / 0.52, fixed at RTL freeze from the synthesized netlist with scan flops and the planned hold cells: 3,685.44 x 937.44 um (see Sizes and margins).
+The outline is 4:1, east to west, between the image front end to the north and the fabric to the south. The die area is (cell area + macro area) / 0.52, fixed at RTL freeze from the synthesized netlist with scan flops and the planned hold cells: 3,673.44 x 937.44 um (see Sizes and margins).
 
 ::
 
@@ -292,7 +292,7 @@ Sizes and margins
 
 Cell area. The planned storage alone is 7,000 to 9,000 scan flops of about 64 um2 each, so the cells take about 0.9 mm2. The original estimate of about 31,000 cells, 32 um2 each before hold cells, was made before any synthesis. At ``LANES`` = 2, the low end of its range, synthesis of the frozen RTL gives 35,397 cells (33,385 logic cells and 8,841 flops), and that count is the plan from RTL freeze on. The hold cells at the macro inputs come to about 1,500 delay cells after the shared BIST data nets, and they are counted in the area that sets the outline. The first floorplan is sized from the first synthesis.
 
-Outline. The outline is fixed from the frozen netlist (see RTL freeze). Its synthesized cells, with every flop counted as the scan flop that replaces it (8,841 flops), take 782,230 um2; the 1,500 planned hold cells (sg13g2_dlygate4sd3_1) add 24,494 um2 and the twelve macros 939,521 um2, 1,746,245 um2 in all. At 52% utilization the core needs 3,358,163 um2, which at 4:1 on the row grid is a core of 3,665.28 x 914.76 um with the margins, a die of 3,685.44 x 937.44 um, or 3.455 mm2.
+Outline. The outline is fixed from the frozen netlist (see RTL freeze). Its synthesized cells, with every flop counted as the scan flop that replaces it (8,843 flops), take 771,196 um2; the 1,500 planned hold cells (sg13g2_dlygate4sd3_1) add 24,494 um2 and the twelve macros 939,521 um2, 1,735,211 um2 in all. At 52% utilization the core needs 3,336,944 um2, which at 4:1 on the row grid is a core of 3,653.28 x 914.76 um with the margins, a die of 3,673.44 x 937.44 um, or 3.444 mm2. The netlist of the RTL frozen before the two mends gave a die of 3,685.44 x 937.44 um (3.455 mm2), which is the ceiling of the die area.
 
 RTL freeze
 ~~~~~~~~~~
