@@ -23,9 +23,9 @@ CORNERS = {
 }
 MODES = ("func", "shift")
 
-# Scale of the slow and fast parasitics against typical: resistance, and the range of a net's capacitance, which
-# lies between the factors on coupling and on ground
-RC_SCALE = {"slow": (1.17, 1.105, 1.155), "fast": (0.83, 0.852, 0.896)}
+# Scale of the slow and fast parasitics against typical, as sign-off extracts them: resistance, and the range of a
+# net's capacitance
+RC_SCALE = {"slow": (1.0, 1.12, 1.12), "fast": (1.0, 0.88, 0.88)}
 SPEF_ROUNDING = 0.002
 CLOCKS = {"clk": {"func": 7.143, "shift": 40.0}, "ctrl_clk": {"func": 14.286, "shift": 40.0}}
 OBSTRUCTED = ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5")
