@@ -3,7 +3,7 @@ Tarifa-SM chip integration
 
 Tarifa-SM is one flat hard block, ``tarifa_sm``, in IHP SG13G2. It runs at 140 MHz on ``clk``, with an AXI4-Lite control port on ``ctrl_clk`` at 70 MHz, and holds twelve SRAM macros. It sits between the image front end to the north and the fabric to the south. This guide gives you what you need to place it on the chip, feed its supplies and clocks, and test it. The ports, registers and result words are defined in the Tarifa-SM interface guide, and the function in the Tarifa-SM specification.
 
-Unless a figure names another source, it comes from the second release run (run record "Release 1.0, second run: both configurations after the electrical ECO"): the database handed to you is the IR ECO's database built on the final database of the flow of commit 9676aef from the RTL frozen at commit 832e991, every stage rebuilt from an empty build folder, and the figures are those of its whole sign-off and own checks. That database is signed off: its sign-off gave SIGNOFF PASS with nothing pending.
+Unless a figure names another source, it comes from the repair run (run record "Repair run: template store and front end mended, clock judged at the corners' RC"): the database handed to you is the IR ECO's database built on the final database of the flow of commit 6914893, from the RTL frozen at commit 0a3f886, with every stage to detailed routing built from an empty folder at commit 94951b8, and the figures are those of its whole sign-off and own checks. That database is not signed off. Its sign-off fails only on release goals and its own clock check fails the skew at the slow corner, as listed under What is left open. Release 1.0, the signed-off database, has another outline and other pins.
 
 Outline and pins
 ----------------
@@ -12,7 +12,7 @@ The die is 3,673.44 x 937.44 um (3.444 mm2). The core is 3,653.28 x 914.76 um, i
 
 Signal pins lie on three edges. The pixel port faces the front end on the north edge, and the template, result and control ports, the clocks and the resets face the fabric on the south edge, all on Metal2. The test port is on the west edge, on Metal3. The east edge has no pins. The supply pins are tap pads inside the outline (see Power).
 
-The tables below are generated from the final DEF of the first release run, and the second gave the same pins; the IR ECO keeps every pin where it is. Positions are pin centres in micrometres from the die's south-west corner. A bus is one row, with the position of its first and last bit.
+The tables below are generated from the final DEF of the repair run, and the IR ECO keeps every pin where it is. Positions are pin centres in micrometres from the die's south-west corner. A bus is one row, with the position of its first and last bit.
 
 .. include:: integration_pins.rst
 
@@ -74,32 +74,32 @@ Your horizontal TopMetal2 straps cross the block at mid-height and must land on 
 IR drop
 ~~~~~~~
 
-The drops of the chip's grid and of the block's grid add, so the 2% limit at 1.25 times the virus power is shared between them. The block's sign-off measured its own static drop at the virus power of 124.20 mW (the virus run on the IR ECO's netlist, extracted parasitics, typical corner), with each rail held ideal at its five pads. Static drop is linear in current, so the figures at 1.25 times that power below are scaled from the measured ones, not measured.
+The drops of the chip's grid and of the block's grid add, so the 2% limit at 1.25 times the virus power is shared between them. The block's sign-off measured its own static drop at the virus power of 116.58 mW (the virus run on the IR ECO's netlist, extracted parasitics, typical corner), with each rail held ideal at its five pads. Static drop is linear in current, so the figures at 1.25 times that power below are scaled from the measured ones, not measured.
 
 .. list-table::
    :header-rows: 1
 
    * - Rail
-     - Measured at 124.20 mW
-     - Scaled to 155.25 mW (1.25 times)
+     - Measured at 116.58 mW
+     - Scaled to 145.72 mW (1.25 times)
      - Left to the chip of 24.0 mV (2%)
    * - ``VDD``
-     - 7.00 mV (0.58%)
-     - 8.75 mV (0.73%)
-     - 15.2 mV (1.27%)
+     - 6.52 mV (0.54%)
+     - 8.15 mV (0.68%)
+     - 15.9 mV (1.32%)
    * - ``VSS``
-     - 7.21 mV (0.60%)
-     - 9.01 mV (0.75%)
-     - 15.0 mV (1.25%)
+     - 6.71 mV (0.56%)
+     - 8.39 mV (0.70%)
+     - 15.6 mV (1.30%)
 
-Your grid must therefore deliver the block's current at 1.25 times the virus power, about 129 mA a rail, with at most 15.2 mV of drop on ``VDD`` and 15.0 mV on ``VSS`` to every pad. The figures assume that the five pads of a rail sit at one voltage. The worst nodes lie south of the centre gap, at about (1,530, 230) um on ``VSS`` and (1,385, 521) um on ``VDD``. The IR drop map shows the node voltages of both rails at the virus power.
+Your grid must therefore deliver the block's current at 1.25 times the virus power, about 121 mA a rail, with at most 15.9 mV of drop on ``VDD`` and 15.6 mV on ``VSS`` to every pad. The figures assume that the five pads of a rail sit at one voltage. The worst nodes lie at about (2,271, 495) um on ``VSS`` and (1,390, 559) um on ``VDD``. The IR drop map shows the node voltages of both rails at the virus power.
 
 Clocks
 ------
 
 ``clk`` enters at the centre of the south edge, and ``ctrl_clk`` beside it. ``ctrl_clk`` is divided from ``clk`` by your clock unit, outside the block. Its rising edges must fall on every second rising edge of ``clk`` and reach the pin 0 to 0.5 ns after ``clk`` at every corner. Control crosses between the two clocks without synchronizers, timed as synchronous paths, and the constraints of both modes model this window as a source latency of 0 to 0.5 ns on ``ctrl_clk``. A wider window is not covered by the block's timing.
 
-The block has its own clock trees, and the ``ctrl_clk`` tree is matched to the ``clk`` tree. The table gives the delay from each clock pin to the block's sinks, SRAM clock pins included. Because the port budgets count from the mean arrival at the block's registers, balance your registers that talk to the block to the clock pin plus the mean. The figures come from ``make check-clock-ir-eco`` on the IR ECO's database in the second release run, on the flow's own extraction, with the ``ctrl_clk`` source latency removed. The slow corner is 1.08 V and 125 C, the typical 1.20 V and 25 C, and the fast 1.32 V and -40 C.
+The block has its own clock trees. The table gives the delay from each clock pin to the block's sinks, SRAM clock pins included. Because the port budgets count from the mean arrival at the block's registers, balance your registers that talk to the block to the clock pin plus the mean. The figures come from ``make check-clock-ir-eco`` on the IR ECO's database in the repair run, with the ``ctrl_clk`` source latency removed, at each corner's parasitics as sign-off extracts them: the slow corner is 1.08 V and 125 C at maximum RC, the typical 1.20 V and 25 C at nominal RC, and the fast 1.32 V and -40 C at minimum RC. Maximum and minimum RC take the kit's nominal extraction rules with the resistance unchanged and every capacitance (ground and coupling) times 1.12 and 0.88.
 
 .. list-table::
    :header-rows: 1
@@ -113,48 +113,48 @@ The block has its own clock trees, and the ``ctrl_clk`` tree is matched to the `
      - Skew (ns)
    * - ``clk``
      - slow
-     - 8,777
-     - 2.292
-     - 2.494
-     - 2.800
-     - 0.508
+     - 8,779
+     - 2.005
+     - 2.298
+     - 2.816
+     - 0.811
    * - ``clk``
      - typical
-     - 8,777
-     - 1.484
-     - 1.627
-     - 1.922
-     - 0.437
+     - 8,779
+     - 1.251
+     - 1.430
+     - 1.723
+     - 0.472
    * - ``clk``
      - fast
-     - 8,777
-     - 1.020
-     - 1.128
-     - 1.434
-     - 0.414
+     - 8,779
+     - 0.812
+     - 0.938
+     - 1.147
+     - 0.335
    * - ``ctrl_clk``
      - slow
      - 89
-     - 2.579
-     - 2.605
-     - 2.626
-     - 0.047
+     - 1.673
+     - 2.127
+     - 2.382
+     - 0.709
    * - ``ctrl_clk``
      - typical
      - 89
-     - 1.640
-     - 1.657
-     - 1.672
-     - 0.032
+     - 1.032
+     - 1.315
+     - 1.474
+     - 0.442
    * - ``ctrl_clk``
      - fast
      - 89
-     - 1.106
-     - 1.119
-     - 1.128
-     - 0.022
+     - 0.675
+     - 0.862
+     - 0.968
+     - 0.293
 
-The ``clk`` sinks include the 24 SRAM clock pins, which arrive at 2.345 to 2.774 ns at slow, 1.514 to 1.900 ns at typical and 1.063 to 1.415 ns at fast. The skew and insertion limits of the specification (0.6 ns and 3.0 ns) are met at every corner. The ``ctrl_clk`` mean arrives 0.112 ns after the ``clk`` mean at slow, 0.030 ns at typical and 0.010 ns before it at fast. Sign-off's own clock checks on the same database give a clock pin slew of at most 114 ps at typical against 150 ps.
+The ``clk`` sinks include the 24 SRAM clock pins, which arrive at 2.021 to 2.365 ns at slow, 1.261 to 1.522 ns at typical and 0.833 to 1.042 ns at fast. The insertion limit of the specification (3.0 ns) is met at every corner, and the skew limit (0.6 ns) at typical and fast. At slow the skew is 0.811 ns on ``clk``, whose latest sinks are the registers of the scheduler's slot 14, and 0.709 ns on ``ctrl_clk``, so the skew limit is missed there. The ``ctrl_clk`` mean arrives 0.171 ns before the ``clk`` mean at slow, 0.115 ns at typical and 0.076 ns at fast. Sign-off's own clock checks on the same database pass, clock pin slew included.
 
 In scan shift both clock ports carry the 25 MHz shift clock (40 ns) from your test controller, with ``ctrl_clk`` again 0 to 0.5 ns after ``clk``.
 
@@ -196,7 +196,7 @@ Every flop is a scan flop, and every clock gate (``sg13g2_slgcp_1``) takes ``tes
    * - ``test_so[7:0]``
      - Chain outputs, chain i ends at ``test_so[i]``
 
-The eight chains are stitched after placement. Chain 0 holds 1,106 flops and chains 1 to 7 hold 1,105 each, 8,841 in all. Chain 0 passes from the ``clk`` tree to the ``ctrl_clk`` tree through the lockup latch ``scan_lockup_0``, which adds no shift cycle. To shift, you set ``test_mode`` and ``test_se`` to 1, hold ``rst_n`` and ``ctrl_rst_n`` high, and drive both clock ports at 25 MHz. The scan shift simulation on the netlist of the IR ECO's database in the release run flushed all eight chains at these lengths, with ``ctrl_clk`` 0.3 ns after ``clk``, and saw no macro enable high while ``test_se`` was 1.
+The eight chains are stitched after placement. Chains 0 to 2 hold 1,106 flops and chains 3 to 7 hold 1,105 each, 8,843 in all. Chain 0 passes from the ``clk`` tree to the ``ctrl_clk`` tree through the lockup latch ``scan_lockup_0``, which adds no shift cycle. To shift, you set ``test_mode`` and ``test_se`` to 1, hold ``rst_n`` and ``ctrl_rst_n`` high, and drive both clock ports at 25 MHz. The scan shift simulation on the netlist of the IR ECO's database in the release run flushed all eight chains at these lengths, with ``ctrl_clk`` 0.3 ns after ``clk``, and saw no macro enable high while ``test_se`` was 1.
 
 The block is timed in two modes only, ``func`` and ``shift``. A capture cycle (``test_mode`` 1, ``test_se`` 0) has no constraints of its own and was not timed, and no test patterns come with the block.
 
@@ -225,12 +225,12 @@ BIST runs March C- on all twelve SRAM macros at once, at the core clock in funct
      - [7:0] response banks 0 to 7, [11:8] template macros 0 to 3
      - One flag for each macro that failed.
 
-The core accepts a start only when it is idle, with no window beat held or still being written to the map, no scoring, no result word waiting, no template set partly loaded and no BIST running. It refuses every start while it is in reset. An accepted run keeps the pixel, template and result ports closed for exactly 5,130 core cycles (36.6 us at 140 MHz). Afterwards both template sets and the map are empty, so you must load a template set again before the next window. In the release run the BIST fault simulation on the netlist of the IR ECO's database flagged exactly the faulty macros in each of its four runs.
+The core accepts a start only when it is idle, with no window beat held or still being written to the map, no scoring, no result word waiting, no template set partly loaded and no BIST running. It refuses every start while it is in reset. An accepted run keeps the pixel, template and result ports closed for exactly 5,130 core cycles (36.6 us at 140 MHz). Afterwards both template sets and the map are empty, so you must load a template set again before the next window. In the repair run the BIST fault simulation on the netlist of the IR ECO's database flagged exactly the faulty macros in each of its four runs.
 
 Views
 -----
 
-``make views`` writes the hand-off views of the IR ECO's database into ``build/views/``, each Liberty and SPEF corner in an OpenROAD session of its own, and ``make check-views`` reads each view back in a fresh session and compares the Liberty's setup and clock-to-output arcs of named ports with the block's own timing at that corner. In the second release run every view was written and read back, and the Liberty arcs agreed with the block's own timing within 0.8 ps over the 24 arcs compared at the three corners, against a tolerance of 5 ps. None of the views is kept in the repository: build them with ``make views``.
+``make views`` writes the hand-off views of the IR ECO's database into ``build/views/``, each Liberty and SPEF corner in an OpenROAD session of its own. The SPEF and the Liberty of each corner are at the parasitics that sign-off times: nominal RC at typical, and at slow and fast the nominal extraction with the capacitance times 1.12 and 0.88 and the resistance unchanged, so chip timing with the views reproduces the block's sign-off. ``make check-views`` reads each view back in a fresh session, checks that factor on 500 nets of each SPEF, and compares the Liberty's setup and clock-to-output arcs of named ports with the block's own timing at that corner. In the repair run every view was written and read back, and the Liberty arcs agreed with the block's own timing within 0.6 ps over the 24 arcs compared at the three corners, against a tolerance of 5 ps. None of the views is kept in the repository: build them with ``make views``.
 
 .. list-table::
    :header-rows: 1
@@ -262,4 +262,4 @@ The block's DRC ran the kit's main and well rules, which found nothing. The kit'
 What is left open
 -----------------
 
-Nothing of the block's sign-off: the second release run's sign-off of the database handed to you passed every check, with an empty pending list, and every own check passed. The first release run had failed the electrical check on four nets and DRC on the IR ECO's new TopMetal1 shapes; the electrical ECO stage and the IR ECO's grid rules closed both (run record "Electrical ECO and IR ECO grid: the two classes that release 1.0 left open"). What the block leaves to the chip is listed above.
+The sign-off of the database handed to you passed every check but the release goals: virus power (116.58 mW against the goal of 116) and the setup-goal item, whose pending row had outlived its miss (setup WNS +0.291 ns at slow against the goal of +0.072). The project's own clock check fails the skew at the slow corner (0.811 ns on ``clk`` and 0.709 ns on ``ctrl_clk`` against 0.6), and the hold delay cell count (1,956) misses its release goal of 1,500. Hold and setup pass at every corner, so the skew miss costs no timing inside the block. What the block leaves to the chip is listed above.

@@ -4,36 +4,36 @@ tarifa_sm,bench_map_cycles,2078
 tarifa_sm,bench_score_cycles,4106
 tarifa_sm,bench_virus_end_ns,132475
 tarifa_sm,bench_virus_start_ns,104099
-tarifa_sm,cell_area_um2,962051
-tarifa_sm,core_area_um2,3.35285e+06
-tarifa_sm,die_area_um2,3.45488e+06
-tarifa_sm,excepted_endpoints,1322
+tarifa_sm,cell_area_um2,941728
+tarifa_sm,core_area_um2,3.34187e+06
+tarifa_sm,die_area_um2,3.44363e+06
+tarifa_sm,excepted_endpoints,1328
 tarifa_sm,exceptions,6
-tarifa_sm,hold_slack_ns,0.037627
+tarifa_sm,hold_slack_ns,0.026353
 tarifa_sm,map_cycles_at_4_lanes,1039
 tarifa_sm,max_delays_ns,7.14
 tarifa_sm,period_ns,7.143
-tarifa_sm,power_mw,117.975
-tarifa_sm,setup_slack_ns,0.0484
-tarifa_sm,synth_cells,35397
-tarifa_sm,timed_endpoints,38795
-tarifa_sm,wire_length_um,4.52296e+06
+tarifa_sm,power_mw,116.542
+tarifa_sm,setup_slack_ns,0.284478
+tarifa_sm,synth_cells,33803
+tarifa_sm,timed_endpoints,38814
+tarifa_sm,wire_length_um,4.72046e+06
 tarifa_sm_eco,bench_lanes,2
 tarifa_sm_eco,bench_map_cycles,2078
 tarifa_sm_eco,bench_score_cycles,4106
 tarifa_sm_eco,bench_virus_end_ns,132475
 tarifa_sm_eco,bench_virus_start_ns,104099
-tarifa_sm_eco,cell_area_um2,962133
-tarifa_sm_eco,core_area_um2,3.35285e+06
-tarifa_sm_eco,die_area_um2,3.45488e+06
-tarifa_sm_eco,excepted_endpoints,1322
+tarifa_sm_eco,cell_area_um2,941739
+tarifa_sm_eco,core_area_um2,3.34187e+06
+tarifa_sm_eco,die_area_um2,3.44363e+06
+tarifa_sm_eco,excepted_endpoints,1328
 tarifa_sm_eco,exceptions,6
-tarifa_sm_eco,hold_slack_ns,0.037676
+tarifa_sm_eco,hold_slack_ns,0.026322
 tarifa_sm_eco,map_cycles_at_4_lanes,1039
 tarifa_sm_eco,max_delays_ns,7.14
 tarifa_sm_eco,period_ns,7.143
-tarifa_sm_eco,power_mw,118.02
-tarifa_sm_eco,setup_slack_ns,0.046998
-tarifa_sm_eco,synth_cells,35397
-tarifa_sm_eco,timed_endpoints,38795
-tarifa_sm_eco,wire_length_um,4.5233e+06
+tarifa_sm_eco,power_mw,116.576
+tarifa_sm_eco,setup_slack_ns,0.291417
+tarifa_sm_eco,synth_cells,33803
+tarifa_sm_eco,timed_endpoints,38814
+tarifa_sm_eco,wire_length_um,4.7204e+06

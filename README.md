@@ -1,6 +1,6 @@
 # Tarifa-SM
 
-Tarifa-SM is the gradient-orientation shape matcher of an automated optical inspection vision processor, as one flat block, `tarifa_sm`, in IHP SG13G2 at 140 MHz. It builds eight orientation-response maps from a 64 x 64 pixel window, scores 256 candidate positions of an edge template at 32 rotations, and reports the four highest peaks. It holds 35,397 synthesized cells and twelve SRAM macros (8 x 256x48 response banks, 4 x 256x64 template store).
+Tarifa-SM is the gradient-orientation shape matcher of an automated optical inspection vision processor, as one flat block, `tarifa_sm`, in IHP SG13G2 at 140 MHz. It builds eight orientation-response maps from a 64 x 64 pixel window, scores 256 candidate positions of an edge template at 32 rotations, and reports the four highest peaks. It holds 33,803 synthesized cells and twelve SRAM macros (8 x 256x48 response banks, 4 x 256x64 template store).
 
 ![Hand-off layout](runs/handoff.png)
 
@@ -10,7 +10,7 @@ The picture shows the IR ECO's database of release 1.0, the one handed off, from
 
 The clock trees of the final database of the release 1.1 third run (commit 77b1d70), drawn by `make tree-picture`: the common trunk red, register branches blue, gated branches green, SRAM branches orange, the `ctrl_clk` tree purple and leaf wires grey, each edge as an L from driver to sink.
 
-**Release 1.0 is the signed-off release** (commit f185d89, both configurations SIGNOFF PASS in its second release run). **Release 1.1 is not signed off.** Its third run (final database at commit 77b1d70, IR ECO at e79bf80, run record "Release 1.1, third run: hold repaired at global route, SRAM leaves raised after routing") holds every release 1.0 target again, including the clock skew and clock pin slew that its first run failed, and meets the cell area goal; it misses three release 1.1 goals: virus power (117.97 mW against 116), the setup margin (+0.048 ns against +0.072) and the hold delay cell count (2,091 against 1,500). Sign-off gives **SIGNOFF OPEN** on the final database and on the IR ECO's (not signed off: 28 and 29 checks pass, the goals are open); each miss is a row of `signoff/pending` with its cause.
+**Release 1.0 is the signed-off release** (commit f185d89, both configurations SIGNOFF PASS in its second release run). **The repair run is not signed off.** It builds a new layout of the RTL frozen at commit 0a3f886, in which the template store no longer loses a complete set to a load that does not complete and MAP_BUSY stays high after a framing error until the map writes drain, with the clock check and the hand-off views at sign-off's RC corners (run record "Repair run: template store and front end mended, clock judged at the corners' RC"). Both configurations pass every sign-off check but the goals: virus power (116.54 mW against the release 1.1 goal of 116) and a setup-goal pending row that no longer failed (setup +0.284 ns against the goal of +0.072), which gave SIGNOFF FAIL; that row is removed since. The project's clock check fails the skew at the slow corner on maximum RC (0.809 ns against 0.6), and the hold delay cells (1,956) miss their release 1.1 goal. The power and area job of release 1.1 is deferred. Release 1.1's runs, on the RTL of 832e991, stay in the table below.
 
 ## Releases
 
@@ -20,59 +20,59 @@ The clock trees of the final database of the release 1.1 third run (commit 77b1d
 | 1.1, not signed off | 3960fea (first run) | both configurations SIGNOFF FAIL (clock pin slew, power); check-clock and check-hold-cells fail | "Release 1.1: clock tree power and area recovery" (`runs/2026-12-22-release-1.1.rst`) |
 | 1.1, not signed off | 25f6208 (second run) | both configurations SIGNOFF FAIL (a pending row that no longer failed, power); check-clock (0.638 ns) and check-hold-cells (2,223) fail | "Release 1.1, second run: the new gated branches and the timing ECO without the trim" (`runs/2026-12-22-release-1.1-second-run.rst`) |
 | 1.1, not signed off | 77b1d70, IR ECO at e79bf80 (third run) | final and IR ECO databases SIGNOFF OPEN, not signed off (goals: power, setup margin); check-hold-cells (2,091) fails; every release 1.0 target met | "Release 1.1, third run: hold repaired at global route, SRAM leaves raised after routing" (`runs/2026-12-22-release-1.1-third-run.rst`) |
+| Repair run, not signed off | 6914893 (flow to detailed route at 94951b8) | final and IR ECO databases SIGNOFF FAIL on the goals only (power; the setup-goal pending row no longer failed and is removed at the commit after the run); check-clock (skew 0.809 ns at slow on maximum RC) and check-hold-cells (1,956) fail | "Repair run: template store and front end mended, clock judged at the corners' RC" (`runs/2026-12-23-repair-run.rst`) |
 
-To build a release, clone the repository, check out its commit, link `build` to an empty folder and run `make signoff`. Release 1.0 was built with `FLOW_THREADS=8`, release 1.1 with `FLOW_THREADS=12`; detailed routing is not known to give the same wires at another thread count. Release 1.0's clock-tree stage named its SRAM clock buffers in an order that followed memory addresses, so two builds of 1.0 can differ from the detailed route on (run record "Release 1.0 router repeatability"); from 1.1 on the order is fixed. Two builds of the same 1.1 flow (25f6208 and the one before it) gave the same figures through the timing ECO.
+To build a release, clone the repository, check out its commit, link `build` to an empty folder and run `make signoff`. Release 1.0 was built with `FLOW_THREADS=8`, release 1.1 with `FLOW_THREADS=12`, the repair run with `FLOW_THREADS=11`; detailed routing is not known to give the same wires at another thread count. Release 1.0's clock-tree stage named its SRAM clock buffers in an order that followed memory addresses, so two builds of 1.0 can differ from the detailed route on (run record "Release 1.0 router repeatability"); from 1.1 on the order is fixed. Two builds of the same 1.1 flow (25f6208 and the one before it) gave the same figures through the timing ECO.
 
 ## Targets and measured figures
 
-Every figure comes from the release 1.1 third run: `make signoff SIGNOFF_FLAGS=--record` at `FLOW_THREADS=12` in a fresh clone at commit 04a95f3 from an empty build folder, then in fresh clones at 77b1d70 (from the timing ECO on) and d4d5712 and e79bf80 (sign-off, and the IR ECO) with a copy of that build folder, whose content stamps kept every stage whose inputs had not changed (run record "Release 1.1, third run"). "Final" is the final database of the flow and its whole sign-off (`signoff/tarifa_sm.toml`); "Handed off" is the IR ECO's database built on it and its whole sign-off (`signoff/tarifa_sm_eco.toml`). Timing is at the slow corner (1.08 V, 125 C) with 5% derate and 0.21 ns setup uncertainty unless a corner is named. Release 1.0's figures are in its run record and in the before-and-after table of the release 1.1 record; the second run's are in its record.
+Every figure comes from the repair run: `make signoff SIGNOFF_FLAGS=--record` at `FLOW_THREADS=11` in a fresh clone at commit 94951b8 from an empty build folder up to detailed routing, then in a fresh clone at 6914893 with a copy of that build folder from the timing ECO on (run record "Repair run: template store and front end mended, clock judged at the corners' RC"). `make check-views` ran again with the check of commit c7f51b9 on the same views and passed (its expectation of the old RC factors was stale). "Final" is the final database of the flow and its whole sign-off (`signoff/tarifa_sm.toml`); "Handed off" is the IR ECO's database built on it and its whole sign-off (`signoff/tarifa_sm_eco.toml`). Timing is at the slow corner (1.08 V, 125 C, maximum RC) with 5% derate and 0.21 ns setup uncertainty unless a corner is named. Release 1.0's and 1.1's figures are in their run records.
 
 | Target | Limit | Final database | Handed off (IR ECO) |
 |---|---|---|---|
 | Map build, scaled to 4 lanes | at most 1,100 cycles | 1,039 (2,078 cycles at `LANES` = 2), bench `+test=virus` | same RTL |
 | Scoring, 256 candidates x 32 rotations | at most 4,112 cycles | 4,106, bench `+test=virus` | same RTL |
-| Cells | 35,397 synthesized at `LANES` = 2 (first estimated at about 31,000); at most 62,000 logic cells | 35,397 synthesized (33,385 logic cells, 8,841 flops); 47,132 placed | 47,143 placed |
+| Cells | at most 62,000 logic cells | 33,803 synthesized, 31,832 logic cells; 45,042 placed | 45,044 placed |
+| Die area | at most 3,455,000 um2 | 3,443,630 um2 (3,673.44 x 937.44 um) | same outline |
 | Macro area | at least 939,000 um2 | 939,521 um2 | 939,521 um2 |
-| Cell area (release 1.1 goal) | at most 990,000 um2 | **962,051 um2**, met (1.0: 1,024,595) | 962,133 um2, met |
-| Virus power, typical (release 1.1 goal) | at most 116 mW | **117.97 mW, missed** (1.0: 124.13); clock network 18.49 mW (1.0: 24.5) | 118.02 mW, **missed**; clock network 18.51 mW |
-| Hold delay cells by master (release 1.1 goal, `make check-hold-cells`) | at most 1,500 | **2,091, missed** (1.0: 2,942) | **2,093, missed** (2 delay cells put in by the IR ECO) |
-| Setup WNS, func (release 1.1 goal at slow: at least +0.072 ns) | not negative | **+0.048 ns slow**, goal missed, target met; +1.430 typical, +2.155 fast | **+0.047 ns slow**, goal missed, target met; +1.431 typical, +2.155 fast |
-| Setup WNS, shift | not negative | +2.692 ns slow, +4.494 typical, +5.526 fast | +2.701 ns slow, +4.499 typical, +5.529 fast |
-| Hold WNS, func / shift | not negative | func +0.063 ns slow, +0.073 typical, +0.038 fast; shift +0.124, +0.094, +0.038 | func +0.086 ns slow, +0.072 typical, +0.038 fast; shift +0.117, +0.090, +0.038 |
-| `clk` insertion (`make check-clock`) | at most 3.0 ns | 2.615 ns slow, 1.784 typical, 1.285 fast | 2.618 ns slow, 1.786 typical, 1.287 fast |
-| `clk` skew over all sinks, SRAM clock pins included (`make check-clock`) | at most 0.6 ns at every corner | 0.583 ns slow, 0.460 typical, 0.386 fast, met (SRAM clock pins 2.084 to 2.171 ns at slow, registers 2.032 to 2.615) | 0.581 ns slow, 0.459 typical, 0.388 fast, met |
-| Clock pin slew (sign-off clocks) | at most 150 ps | met at every pin | met at every pin |
-| Slew and capacitance at cell and SRAM pins (sign-off electrical) | the Liberty limits | 0 pins over | 0 pins over |
-| IR drop at the virus power | at most 1.6% (19.2 mV) | 0.680% (8.16 mV) | 0.567% (6.81 mV) |
-| IR drop after the ECO (the ECO's own goal) | at most 7.5 mV on each rail | | 6.81 mV, met |
-| Router violations, DRC, LVS, antenna | none | 0; DRC clean on the kit's main and well rules (extra rules and density not run); LVS passes with the SRAMs as black boxes; no antenna net | 0; DRC clean on the main and well rules; LVS passes; no antenna net; frozen logic, ports, pins and outline unchanged |
-| Testbench | every run passes | 15 of 15 items on RTL; gatesim 22 of 22 on the synthesized and final netlists | gatesim 22 of 22 |
-| Coverage and mutants | 90% of lines and branches; all 85%, control 70% | sign-off checks coverage and mutants pass (same RTL and bench as 1.0) | same RTL |
-| Own checks | pass | floorplan, four-state, BIST fault detection (4 runs), scan shift (8 chains) and clock tree pass; **hold cell count (2,091) fails** | clock tree, BIST fault detection and scan shift pass; the hand-off view checks pass; **hold cell count (2,093) fails** |
-| Verdict | SIGNOFF PASS | **SIGNOFF OPEN** (not signed off): 28 checks passed; open: goals (power, setup margin), under the pending rows of d4d5712 | **SIGNOFF OPEN** (not signed off): 29 checks passed; open: goals (power 118.02 mW, setup margin +0.047 ns) |
+| Cell area (release 1.1 goal) | at most 990,000 um2 | 941,728 um2, met | 941,739 um2, met |
+| Virus power, typical (release 1.1 goal) | at most 116 mW | **116.54 mW, missed**; clock network 17.84 mW | **116.58 mW, missed** |
+| Hold delay cells (release 1.1 goal, `make check-hold-cells`) | at most 1,500 | **1,956, missed** | **1,956, missed** |
+| Setup WNS, func (release 1.1 goal at slow: at least +0.072 ns) | not negative | +0.284 ns slow, goal met; +1.515 typical, +2.196 fast | +0.291 ns slow; +1.515 typical, +2.196 fast |
+| Setup WNS, shift | not negative | +1.661 ns slow, +3.863 typical, +5.132 fast | +1.666 ns slow, +3.865 typical, +5.133 fast |
+| Hold WNS, func / shift | not negative | func +0.069 ns slow, +0.063 typical, +0.026 fast; shift +0.137, +0.064, +0.026 | func +0.069, +0.063, +0.026; shift +0.137, +0.064, +0.026 |
+| `clk` insertion (`make check-clock`, each corner at its RC) | at most 3.0 ns | 2.813 ns slow, 1.722 typical, 1.146 fast | 2.816 ns slow, 1.723 typical, 1.147 fast |
+| Skew over all sinks, SRAM clock pins included (`make check-clock`) | at most 0.6 ns at every corner | **`clk` 0.809 ns slow, missed**; 0.471 typical, 0.334 fast; **`ctrl_clk` 0.708 ns slow, missed** | **`clk` 0.811 ns slow, `ctrl_clk` 0.709 ns slow, missed**; 0.472 and 0.335 for `clk` at typical and fast |
+| Clock pin slew, sign-off clocks | at most 150 ps | met | met |
+| Slew and capacitance (sign-off electrical) | the Liberty limits | 0 pins over | 0 pins over |
+| IR drop at the virus power | at most 1.6% (19.2 mV) | 0.637% (7.65 mV) | 0.560% (6.72 mV) |
+| Router violations, DRC, LVS, antenna | none | DRC clean on the kit's main and well rules (extra rules and density not run); LVS passes with the SRAMs as black boxes; no antenna net | the same; frozen logic, ports, pins and outline unchanged |
+| Testbench | every run passes | 16 of 16 items on RTL; gatesim 24 of 24 | gatesim 24 of 24 |
+| Coverage and mutants | 90% of lines and branches; all 85%, control 70% | pass: 99.8% of lines, 99.1% of branches; 29 of 30 mutants, 20 of 20 in control | same RTL |
+| Own checks | pass | floorplan, four-state, BIST fault detection (4 runs), scan shift (8 chains) pass; **clock check and hold cell count fail** | BIST fault detection, scan shift and the view check pass; **clock check and hold cell count fail** |
+| Verdict | SIGNOFF PASS | **SIGNOFF FAIL** (not signed off): 28 checks passed; goals failed on power and on the removed setup-goal row | **SIGNOFF FAIL** (not signed off): 29 passed; the same goal items |
 
 ## Status
 
-The RTL is frozen as of the design files of commit 832e991; later changes need a reason from a report, a review or a failing test (Tarifa-SM specification, section RTL freeze). The outline and pins are those of release 1.0.
+The RTL is frozen as of the design files of commit 0a3f886; later changes need a reason from a report, a review or a failing test (Tarifa-SM specification, section RTL freeze). The floorplan sizes the die from the frozen netlist, so the repair run's outline (3,673.44 x 937.44 um) is 12 um narrower than release 1.0's, and its south-edge pins and tap pads lie up to 10.8 um further west (integration guide, Outline and pins).
 
-Open items of release 1.1, each a row of `signoff/pending` (run record "Release 1.1, third run"):
+Open items, each a row of `signoff/pending` (run record "Repair run: template store and front end mended, clock judged at the corners' RC"):
 
-- Virus power (goal `power_mw`): 117.97 mW against 116. Flops (29.57 mW) and macros (57.16 mW) take most of it; the clock network draws 18.49 mW against 24.5 in release 1.0, its gated branches 9.20 mW in 1,924 cells (816 `sg13g2_buf_8`). The data buffers (6.64 mW) spread over about 2,500 nets. Not tried: gated leaf buffers sized down where the clock pin slew allows, and the scheduler queues' long gated level nets rebuilt.
-- Setup margin (goal `setup_slack_func_slow_1p08V_125C_ns`): +0.048 ns against +0.072, on one path from `u_spread.phase[0]` (eight loads) to `u_spread.bank_wr_data[264]`; the same endpoint had +0.167 ns in the second run. The timing ECO's margin (0.03 ns on its own extraction) does not aim at the goal.
-- Hold delay cells (`make check-hold-cells`): 2,091 against 1,500. Global route leaves 1,550 since hold is repaired only there (run record "Hold repair on global-route wires, and SRAM leaves raised after routing"); the timing ECO adds 513, about half at the inputs of SRAMs whose clocks it makes later for the skew limit. SRAM inputs need 0.34 to 0.42 ns of hold at fast, about one delay cell a pin. Not tried: scan chains ordered by clock leaf.
-
-Release 1.0 stays the signed-off release, since release 1.1 misses three of its goals. The third run meets every release 1.0 target: hold, skew (0.583 ns at slow, 0.017 ns inside the limit) and clock pin slew included.
+- Clock skew at slow on maximum RC (`make check-clock`): `clk` 0.809 ns and `ctrl_clk` 0.708 ns against 0.6; typical and fast pass. The late end is the gated branch of the scheduler's slot 14, whose level net carries 0.455 pF to eight leaf buffers on routed wires; the clock-tree stage hangs gates on placement estimates of such nets. Three changes to the timing ECO were run (branches hung higher on extracted wires twice, the leaf speed-up taken out); the first hoist crashed, the second ran with the speed-up that later proved to push the branch to 3.3 ns, and the run kept only the third. Not tried: the hoist without the speed-up, and the gates hung on routed-wire estimates at the clock-tree stage.
+- Virus power (goal `power_mw`): 116.54 mW against 116, a goal of the deferred power and area job.
+- Hold delay cells (`make check-hold-cells`): 1,956 against 1,500, a goal of the deferred power and area job.
 
 Known weaknesses, not failures of a check:
 
-- The skew's margin is 0.017 ns at slow and the registers alone set it: the late end is the first scheduler queue's branch, a level net 1.8 mm long whose wire delay rose from 0.395 to 0.644 ns between two builds with the same tree; no step of the flow bounds the delay of long gated level nets on routed wires.
-- `ctrl_clk`'s mean insertion is 0.139 ns before `clk`'s at slow (0.048 ns in the second run); the tree matches the two on placement estimates only, and sign-off's crossing and timing checks pass.
+- `flow/tree.tcl` still holds the leaf speed-up procedure that the timing ECO no longer calls; taking it out changes the inputs of the clock-tree stage, so it waits for the next full run.
+- `ctrl_clk`'s mean insertion is 0.176 ns before `clk`'s at slow; the tree matches the two on placement estimates only, and sign-off's crossing and timing checks pass.
 - The flow's own timing holds the scheduler loop to 70% of the period after placement, so its slack figures for scheduler paths are not sign-off's.
 - Detailed routing is not known to give the same wires at another thread count, so each release names the thread count it was built with.
 - The electrical ECO clears pins above 90% of a limit on the flow's extraction; sign-off's extraction read the failing pins of the first release 1.0 run 0.2 to 1.5% above it, so the 10% share is the only margin, and no check holds a margin. Its hold round and the IR ECO's delay cells in front of worse hold endpoints each put their cells in front of the pins on the flow's extraction, whose hold figures differ from the IR ECO's own by up to 0.05 ns.
 - The `duplicates` command lists these repeats: `flow/electrical.tcl` repeats the extraction procedure of `flow/eco.tcl` (18 lines) and the router-report check of `flow/ir_eco.tcl` (11 lines); `flow/tree_picture.py` writes a PNG as `scripts/ir_map.py` does, and the new scripts share the shape of their argument and session handling with `scripts/check_clock.py`. Sharing them changes the inputs of the flow stages, so it waits for the next full run. The changes since 25f6208 add none (`duplicates --change --base 25f6208`).
 - The kit's extra DRC rules and the density rules were not run; fill is left to the chip. LVS treats the SRAMs as black boxes.
-- The mutant that survives (a response bank's `read_done` without reset) is argued unobservable in the verification plan; no test can see it.
+- The mutant that survives (a response bank's `read_done` without reset) is argued unobservable in the verification guide; no test can see it.
+- The bench's `+test=tpl_sets` and `+test=bist_drain` time their events from RTL latencies that the interface guide does not all give (the scoring start one edge after the last result word, the idle check six cycles after a COMMAND write); each checks its timing at run time, so a change shows as a failure.
 
 ## Using the repository
 
