@@ -105,7 +105,7 @@ Sign-off
      - floorplan, four-state, BIST fault detection (4 runs) and scan shift (8 chains) pass
      - BIST fault detection and scan shift pass; views see below
 
-DRC (main and well rules), LVS, antenna, electrical, crossings, equivalence, gatesim (24 items, the two new bench runs included) and the bench, coverage and mutants pass in both. The setup goal's pending row came from release 1.1; this build meets the goal (+0.284 ns against +0.072), so the row was removed (signoff/pending after this run holds power, the hold cell count and the clock check). Sign-off was not run again under the new list.
+DRC (main and well rules), LVS, antenna, electrical, crossings, equivalence, gatesim (24 items, the two new bench runs included) and the bench, coverage and mutants pass in both. The setup goal's pending row came from release 1.1; this build meets the goal (+0.284 ns against +0.072), so the row was removed (signoff/pending after this run holds power, the hold cell count and the clock check). Under the new list (commit caef1f9) both whole sign-offs ran again on the same databases: ``SIGNOFF OPEN tarifa_sm (not signed off): 29 passed; open: goals`` and ``SIGNOFF OPEN tarifa_sm_eco (not signed off): 30 passed; open: goals``, power being the open goal.
 
 The hand-off views were written from the IR ECO's database with the new RC factors. ``make check-views`` then failed on its own expectation of the old factors (``slow SPEF against typical over 500 nets: capacitance 1.120 to 1.120 times (want 1.105 to 1.155), resistance 1.000 to 1.000 times (want 1.17)``); the check now expects sign-off's factors, and its second run on the same views is given in the README.
 

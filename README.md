@@ -10,7 +10,7 @@ The picture shows the IR ECO's database of release 1.0, the one handed off, from
 
 The clock trees of the final database of the release 1.1 third run (commit 77b1d70), drawn by `make tree-picture`: the common trunk red, register branches blue, gated branches green, SRAM branches orange, the `ctrl_clk` tree purple and leaf wires grey, each edge as an L from driver to sink.
 
-**Release 1.0 is the signed-off release** (commit f185d89, both configurations SIGNOFF PASS in its second release run). **The repair run is not signed off.** It builds a new layout of the RTL frozen at commit 0a3f886, in which the template store no longer loses a complete set to a load that does not complete and MAP_BUSY stays high after a framing error until the map writes drain, with the clock check and the hand-off views at sign-off's RC corners (run record "Repair run: template store and front end mended, clock judged at the corners' RC"). Both configurations pass every sign-off check but the goals: virus power (116.54 mW against the release 1.1 goal of 116) and a setup-goal pending row that no longer failed (setup +0.284 ns against the goal of +0.072), which gave SIGNOFF FAIL; that row is removed since. The project's clock check fails the skew at the slow corner on maximum RC (0.809 ns against 0.6), and the hold delay cells (1,956) miss their release 1.1 goal. The power and area job of release 1.1 is deferred. Release 1.1's runs, on the RTL of 832e991, stay in the table below.
+**Release 1.0 is the signed-off release** (commit f185d89, both configurations SIGNOFF PASS in its second release run). **The repair run is not signed off.** It builds a new layout of the RTL frozen at commit 0a3f886, in which the template store no longer loses a complete set to a load that does not complete and MAP_BUSY stays high after a framing error until the map writes drain, with the clock check and the hand-off views at sign-off's RC corners (run record "Repair run: template store and front end mended, clock judged at the corners' RC"). Both configurations pass every sign-off check but the goals: virus power (116.54 mW against the release 1.1 goal of 116) and a setup-goal pending row that no longer failed (setup +0.284 ns against the goal of +0.072), which gave SIGNOFF FAIL; with that row removed (caef1f9) the whole sign-off of the same databases, run again, gives **SIGNOFF OPEN** on both (29 and 30 checks passed, power open). The project's clock check fails the skew at the slow corner on maximum RC (0.809 ns against 0.6), and the hold delay cells (1,956) miss their release 1.1 goal. The power and area job of release 1.1 is deferred. Release 1.1's runs, on the RTL of 832e991, stay in the table below.
 
 ## Releases
 
@@ -20,7 +20,7 @@ The clock trees of the final database of the release 1.1 third run (commit 77b1d
 | 1.1, not signed off | 3960fea (first run) | both configurations SIGNOFF FAIL (clock pin slew, power); check-clock and check-hold-cells fail | "Release 1.1: clock tree power and area recovery" (`runs/2026-12-22-release-1.1.rst`) |
 | 1.1, not signed off | 25f6208 (second run) | both configurations SIGNOFF FAIL (a pending row that no longer failed, power); check-clock (0.638 ns) and check-hold-cells (2,223) fail | "Release 1.1, second run: the new gated branches and the timing ECO without the trim" (`runs/2026-12-22-release-1.1-second-run.rst`) |
 | 1.1, not signed off | 77b1d70, IR ECO at e79bf80 (third run) | final and IR ECO databases SIGNOFF OPEN, not signed off (goals: power, setup margin); check-hold-cells (2,091) fails; every release 1.0 target met | "Release 1.1, third run: hold repaired at global route, SRAM leaves raised after routing" (`runs/2026-12-22-release-1.1-third-run.rst`) |
-| Repair run, not signed off | 6914893 (flow to detailed route at 94951b8) | final and IR ECO databases SIGNOFF FAIL on the goals only (power; the setup-goal pending row no longer failed and is removed at the commit after the run); check-clock (skew 0.809 ns at slow on maximum RC) and check-hold-cells (1,956) fail | "Repair run: template store and front end mended, clock judged at the corners' RC" (`runs/2026-12-23-repair-run.rst`) |
+| Repair run, not signed off | 6914893 (flow to detailed route at 94951b8) | final and IR ECO databases SIGNOFF FAIL on the goals only (power; the setup-goal pending row no longer failed); with the pending list of caef1f9, SIGNOFF OPEN on both (power open); check-clock (skew 0.809 ns at slow on maximum RC) and check-hold-cells (1,956) fail | "Repair run: template store and front end mended, clock judged at the corners' RC" (`runs/2026-12-23-repair-run.rst`) |
 
 To build a release, clone the repository, check out its commit, link `build` to an empty folder and run `make signoff`. Release 1.0 was built with `FLOW_THREADS=8`, release 1.1 with `FLOW_THREADS=12`, the repair run with `FLOW_THREADS=11`; detailed routing is not known to give the same wires at another thread count. Release 1.0's clock-tree stage named its SRAM clock buffers in an order that followed memory addresses, so two builds of 1.0 can differ from the detailed route on (run record "Release 1.0 router repeatability"); from 1.1 on the order is fixed. Two builds of the same 1.1 flow (25f6208 and the one before it) gave the same figures through the timing ECO.
 
@@ -50,7 +50,7 @@ Every figure comes from the repair run: `make signoff SIGNOFF_FLAGS=--record` at
 | Testbench | every run passes | 16 of 16 items on RTL; gatesim 24 of 24 | gatesim 24 of 24 |
 | Coverage and mutants | 90% of lines and branches; all 85%, control 70% | pass: 99.8% of lines, 99.1% of branches; 29 of 30 mutants, 20 of 20 in control | same RTL |
 | Own checks | pass | floorplan, four-state, BIST fault detection (4 runs), scan shift (8 chains) pass; **clock check and hold cell count fail** | BIST fault detection, scan shift and the view check pass; **clock check and hold cell count fail** |
-| Verdict | SIGNOFF PASS | **SIGNOFF FAIL** (not signed off): 28 checks passed; goals failed on power and on the removed setup-goal row | **SIGNOFF FAIL** (not signed off): 29 passed; the same goal items |
+| Verdict | SIGNOFF PASS | **SIGNOFF OPEN** (not signed off) under the pending list of caef1f9: 29 checks passed, open: goals (power); the run's own sign-off under the older list gave SIGNOFF FAIL on the setup-goal row that no longer failed | **SIGNOFF OPEN** (not signed off): 30 passed, open: goals (power 116.58 mW) |
 
 ## Status
 
