@@ -127,7 +127,7 @@ The window holds 16 points, two groups of eight. A pass whose points fall uneven
      - scoring array
      - Accumulate: a cycle tagged first loads the sum, others add it; a cycle tagged last hands the total to the result unit
 
-Issue to accumulator update therefore takes six cycles, within the budget of seven. The tag travels with the data, so the first cycle of a pass starts from zero with no bubble between passes. The bench measures ``score_cycles`` from the scoring start (the first template read) to the last accumulator update. With distinct banks it is 4,096 issue cycles plus the template read and the pipeline, and the limit is 4,112.
+Issue to accumulator update therefore takes six cycles, within the budget of seven. The tag travels with the data, so the first cycle of a pass starts from zero with no bubble between passes. The bench measures ``score_cycles`` from the first template read, which follows the scoring start, to the last accumulator update. With distinct banks it is 4,096 issue cycles plus the template read and the pipeline, and the limit is 4,112.
 
 Results
 ~~~~~~~
