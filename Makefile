@@ -60,7 +60,7 @@ $(BUILD)/cts/stamp: $(BUILD)/$(CTS_FROM)/stamp FORCE
 
 $(BUILD)/groute/stamp: $(BUILD)/cts/stamp FORCE
 	@$(STAMP) $@ --log $(BUILD)/groute/groute.log \
-	    --inputs $< flow/groute.tcl $(SDC) $(SETUP) -- $(OPENROAD) flow/groute.tcl
+	    --inputs $< flow/groute.tcl flow/diodes.tcl $(SDC) $(SETUP) -- $(OPENROAD) flow/groute.tcl
 
 $(BUILD)/route/stamp: $(BUILD)/groute/stamp FORCE
 	@$(STAMP) $@ --log $(BUILD)/route/route.log \
@@ -68,12 +68,12 @@ $(BUILD)/route/stamp: $(BUILD)/groute/stamp FORCE
 
 $(BUILD)/eco/stamp: $(BUILD)/route/stamp FORCE
 	@$(STAMP) $@ --log $(BUILD)/eco/eco.log \
-	    --inputs $< flow/eco.tcl flow/tree.tcl flow/extract.tcl flow/guides.tcl $(SDC) $(SETUP) -- $(OPENROAD) flow/eco.tcl
+	    --inputs $< flow/eco.tcl flow/diodes.tcl flow/tree.tcl flow/extract.tcl flow/guides.tcl $(SDC) $(SETUP) -- $(OPENROAD) flow/eco.tcl
 
 # Buffer the nets whose slew or load is near a limit on extracted wires (flow/electrical.tcl)
 $(BUILD)/electrical/stamp: $(BUILD)/eco/stamp FORCE
 	@$(STAMP) $@ --log $(BUILD)/electrical/electrical.log \
-	    --inputs $< flow/electrical.tcl flow/extract.tcl flow/guides.tcl $(SDC) $(SETUP) -- $(OPENROAD) flow/electrical.tcl
+	    --inputs $< flow/electrical.tcl flow/diodes.tcl flow/extract.tcl flow/guides.tcl $(SDC) $(SETUP) -- $(OPENROAD) flow/electrical.tcl
 
 # The final database comes from the electrical ECO, or from an earlier stage with FINAL_FROM=eco or route
 FINAL_FROM ?= electrical

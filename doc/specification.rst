@@ -287,6 +287,13 @@ Supply
 
 The grid has Metal1 followpins, horizontal Metal5 straps and vertical TopMetal1 straps. Metal5 also crosses each macro's Metal4 supply pins. The chip feeds each rail from TopMetal2 straps through TopVia2 arrays onto a TopMetal1 tap pad at 10, 30, 50, 70 and 90% of the die width, at mid-height. TopMetal2 belongs to the chip and carries no block metal.
 
+Antennas
+~~~~~~~~
+
+Every SRAM input, and every cell input that an SRAM output drives, has an ``sg13g2_antennanp`` diode on its net beside it, in the first row past the pin halo for an SRAM pin. The diodes are placed after the timing repair at global route, before the router's own antenna repair, and each ECO that splits such a net puts a diode on the new net. The SRAM abstracts give only the gate area of an input, while the layout also counts the wire inside the macro (up to 70 of the cumulative ratio limit of 200) and the metal that joins an output's driver, so these nets are protected whatever layers the router takes. Other nets get diodes from the router's antenna repair, with a 30% margin on the ratio.
+
+Sign-off's antenna check reads the SRAM abstracts only. ``make check-antenna`` therefore runs the kit's antenna deck on the streamed layout, with the metal and gates inside the macros, made strict so that a diode or driver counts only from the metal that joins it. Each cumulative ratio must stay under 200.
+
 Sizes and margins
 -----------------
 

@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] guides.tcl]
+source [file join [file dirname [info script]] diodes.tcl]
 source [file join [file dirname [info script]] tree.tcl]
 set ::clock_tree_built 1
 load_stage route
@@ -225,6 +226,9 @@ for {set round 1} {$round <= $eco(rounds)} {incr round} {
     repair_timing -hold -hold_margin $eco(hold_margin) -max_utilization $max_utilization -max_buffer_percent 5
     repair_nets $max_utilization
     step_done "repair, round $round"
+
+    # Put diodes at the SRAM pins of split nets
+    protect_macro_pins eco$round
 
     # Legalize new and resized cells only
     lassign $before cells nets

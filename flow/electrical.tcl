@@ -18,6 +18,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] guides.tcl]
+source [file join [file dirname [info script]] diodes.tcl]
 set ::clock_tree_built 1
 load_stage eco
 set_dont_use $place(dont_use)
@@ -247,6 +248,10 @@ set total 0
 # result on a new extraction
 proc route_new_cells {label inserted guides} {
     global block route
+
+    # Put diodes at the SRAM pins of split nets
+    lappend inserted {*}[protect_macro_pins [string map {" " _} [string tolower $label]]]
+
     set locked {}
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] ne "PLACED" || $inst in $inserted} continue

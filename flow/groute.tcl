@@ -1,6 +1,7 @@
 # Tarifa-SM global route
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] diodes.tcl]
 set ::clock_tree_built 1
 load_stage cts
 set_dont_use $place(dont_use)
@@ -101,6 +102,16 @@ estimate_parasitics -global_routing
 report_slack "Routed timing repair"
 lassign [band_overflow $congestion $template_top $spine_bottom] total band
 puts [format "Overflowing tiles after repair: %s in all, %s in the south band" $total $band]
+
+# Put diodes at the SRAM pins
+global_route -start_incremental
+protect_macro_pins groute
+join_groups
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion -allow_congestion
+step_done "pin diodes"
+lassign [band_overflow $congestion $template_top $spine_bottom] total band
+puts [format "Overflowing tiles after the pin diodes: %s in all, %s in the south band" $total $band]
 
 # Protect long nets from antenna damage
 unset_dont_use $route(diode)

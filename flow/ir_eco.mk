@@ -38,7 +38,7 @@ $(IR_OUT)/hotspots.tsv: $(IR_VOLTAGE_DIR)/VDD.voltage.csv scripts/ir_hotspots.py
 $(IR_OUT)/stamp: $(IR_START_STAMP) $(IR_OUT)/hotspots.tsv FORCE
 	@IR_START_DB=$(IR_START_DB) IR_START_SPEF=$(IR_START_SPEF) IR_HOTSPOTS=$(IR_OUT)/hotspots.tsv IR_OUT=$(IR_OUT) \
 	    FLOW_THREADS=$(IR_THREADS) $(STAMP) $@ --log $(IR_OUT)/ir_eco.log \
-	    --inputs $(IR_START_DB) $(IR_START_SPEF) $(IR_OUT)/hotspots.tsv flow/ir_eco.tcl flow/guides.tcl $(SDC) $(SETUP) \
+	    --inputs $(IR_START_DB) $(IR_START_SPEF) $(IR_OUT)/hotspots.tsv flow/ir_eco.tcl flow/guides.tcl flow/diodes.tcl $(SDC) $(SETUP) \
 	    -- $(OPENROAD) flow/ir_eco.tcl
 
 # Stream the GDS

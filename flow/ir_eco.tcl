@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] guides.tcl]
+source [file join [file dirname [info script]] diodes.tcl]
 set ::clock_tree_built 1
 set out $::env(IR_OUT)
 file mkdir $out
@@ -766,6 +767,9 @@ if {[llength $worse]} {
         puts "Delay cell in front of $endpoint"
         incr hold_index
     }
+
+    # Put diodes at the SRAM pins of split nets
+    protect_macro_pins ir
     set locked {}
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $inst]} continue
