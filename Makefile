@@ -137,7 +137,7 @@ signoff: gds
 	if [ $$status -ne 0 ]; then echo "make signoff: a check failed"; fi; \
 	exit $$status
 
-own-checks: check-floorplan check-clock check-hold-cells fourstate bist-fault-final scan-shift-final
+own-checks: check-floorplan check-clock check-hold-cells fourstate bist-fault-final scan-shift-final check-antenna
 
 # BIST fault detection and scan shift on the final netlist
 bist-fault-final: final
@@ -146,8 +146,10 @@ bist-fault-final: final
 scan-shift-final: final
 	python3 scripts/run_scan_shift.py $(BUILD)/final/tarifa_sm.v
 
-# The own checks on the IR ECO's database: clock tree, BIST fault detection, scan shift and the hand-off views
-own-checks-ir-eco: check-clock-ir-eco check-hold-cells-ir-eco bist-fault-ir-eco scan-shift-ir-eco check-views
+# The own checks on the IR ECO's database: clock tree, BIST fault detection, scan shift, the hand-off views and
+# the antenna check on the layout
+own-checks-ir-eco: check-clock-ir-eco check-hold-cells-ir-eco bist-fault-ir-eco scan-shift-ir-eco check-views \
+    check-antenna-ir-eco
 
 check-clock-ir-eco: ir_eco
 	python3 scripts/check_clock.py $(BUILD)/ir_final/tarifa_sm.odb
@@ -170,3 +172,4 @@ FORCE:
 -include flow/assert.mk
 -include flow/views.mk
 -include flow/ir_eco.mk
+-include flow/antenna.mk

@@ -10,7 +10,7 @@ ci:
 	$(MAKE) -j2 ci-function ci-flow
 
 # Model, bench, coverage and mutants
-ci-function: test-model assertions
+ci-function: test-model assertions check-antenna-bad
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
 
 test-model:

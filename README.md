@@ -82,7 +82,7 @@ The test command, which continuous integration runs, is
 
     make ci
 
-It runs the reference model's tests, the testbench with coverage and mutants through `signoff`, and the flow through placement with its constraint, floorplan and supply checks and `signoff --early`. Other targets:
+It runs the reference model's tests, the testbench with coverage and mutants through `signoff`, the antenna check's test layouts (`make check-antenna-bad`), and the flow through placement with its constraint, floorplan and supply checks and `signoff --early`. Other targets:
 
 | Target | What it does |
 |---|---|
@@ -91,10 +91,12 @@ It runs the reference model's tests, the testbench with coverage and mutants thr
 | `make signoff` | Builds to GDS, then signs off both configurations with `signoff run`: the final database (`signoff/tarifa_sm.toml`, reports in `build/signoff/tarifa_sm/`) and, beside it, the IR ECO's database (`signoff/tarifa_sm_eco.toml`, reports in `build/signoff/tarifa_sm_eco/`), each followed by its own checks; fails if any check fails |
 | `make ir_eco` | The IR drop ECO on the final database: hot spots from the node voltages of a sign-off IR run, straps and via stacks over them, clock buffers moved apart, into `build/flow/ir_final/` |
 | `make signoff-ir-eco` | `make ir_eco`, then `signoff run signoff/tarifa_sm_eco.toml` |
-| `make own-checks-ir-eco` | Clock tree, hold cell count, BIST fault, scan shift and hand-off view checks on the IR ECO's database |
+| `make own-checks-ir-eco` | Clock tree, hold cell count, BIST fault, scan shift, hand-off view and layout antenna checks on the IR ECO's database |
 | `make views`, `make check-views` | The hand-off views (GDS, LEF, Liberty and SPEF at three corners, netlists, SDC of each mode) into `build/views/`, and their read-back and timing check |
 | `make assertions` | The bench with the RTL assertions compiled in, every run |
-| `make own-checks` | Floorplan, clock tree, hold cell count, four-state, BIST fault and scan shift checks, the last two on the final netlist |
+| `make own-checks` | Floorplan, clock tree, hold cell count, four-state, BIST fault, scan shift and layout antenna checks, the BIST and scan checks on the final netlist |
+| `make check-antenna`, `make check-antenna-ir-eco` | Runs the kit's antenna deck, made strict (a diode or driver counts only from the metal that joins it), on the GDS of the final or the IR ECO's database, with the metal and gates inside the SRAMs; about half an hour or more each |
+| `make check-antenna-bad` | Holds the antenna check to three layouts of one SRAM with a long Metal2 wire on an input: it must fail the wire alone and the wire whose diode joins only through Metal3, and pass the wire with its diode joined on Metal2 |
 | `make check-clock` | Clock insertion and skew over all sinks at the slow, typical and fast corners, on the final database |
 | `make check-hold-cells` | Counts the hold delay cells (`sg13g2_dlygate4sd*`) of the final database by master, against at most 1,500 |
 | `make tree-picture` | Draws the clock trees of the final database over the floorplan into `build/flow/pictures/tree.png`: trunk red, register branches blue, gated branches green, macro branches orange, `ctrl_clk` purple, leaf wires grey |
