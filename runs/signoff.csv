@@ -4,20 +4,20 @@ tarifa_sm,bench_map_cycles,2078
 tarifa_sm,bench_score_cycles,4106
 tarifa_sm,bench_virus_end_ns,132475
 tarifa_sm,bench_virus_start_ns,104099
-tarifa_sm,cell_area_um2,941728
+tarifa_sm,cell_area_um2,959954
 tarifa_sm,core_area_um2,3.34187e+06
 tarifa_sm,die_area_um2,3.44363e+06
-tarifa_sm,excepted_endpoints,1328
+tarifa_sm,excepted_endpoints,1324
 tarifa_sm,exceptions,6
-tarifa_sm,hold_slack_ns,0.026353
+tarifa_sm,hold_slack_ns,0.02223
 tarifa_sm,map_cycles_at_4_lanes,1039
 tarifa_sm,max_delays_ns,7.14
 tarifa_sm,period_ns,7.143
-tarifa_sm,power_mw,116.542
-tarifa_sm,setup_slack_ns,0.284478
+tarifa_sm,power_mw,116.757
+tarifa_sm,setup_slack_ns,-0.129137
 tarifa_sm,synth_cells,33803
-tarifa_sm,timed_endpoints,38814
-tarifa_sm,wire_length_um,4.72046e+06
+tarifa_sm,timed_endpoints,38812
+tarifa_sm,wire_length_um,4.7682e+06
 tarifa_sm_eco,bench_lanes,2
 tarifa_sm_eco,bench_map_cycles,2078
 tarifa_sm_eco,bench_score_cycles,4106

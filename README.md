@@ -12,6 +12,8 @@ The clock trees of the final database of the release 1.1 third run (commit 77b1d
 
 **Release 1.0 is the signed-off release** (commit f185d89, both configurations SIGNOFF PASS in its second release run). **The repair run is not signed off.** It builds a new layout of the RTL frozen at commit 0a3f886, in which the template store no longer loses a complete set to a load that does not complete and MAP_BUSY stays high after a framing error until the map writes drain, with the clock check and the hand-off views at sign-off's RC corners (run record "Repair run: template store and front end mended, clock judged at the corners' RC"). Both configurations pass every sign-off check but the goals: virus power (116.54 mW against the release 1.1 goal of 116) and a setup-goal pending row that no longer failed (setup +0.284 ns against the goal of +0.072), which gave SIGNOFF FAIL; with that row removed (caef1f9) the whole sign-off of the same databases, run again, gives **SIGNOFF OPEN** on both (29 and 30 checks passed, power open). The project's clock check fails the skew at the slow corner on maximum RC (0.809 ns against 0.6), and the hold delay cells (1,956) miss their release 1.1 goal. The power and area job of release 1.1 is deferred. Release 1.1's runs, on the RTL of 832e991, stay in the table below.
 
+**The pin diode run is not signed off either.** Its flow (commit 11b6ce2) puts a diode beside every SRAM input and every cell input that an SRAM drives, and the new layout antenna check (`make check-antenna`) finds no SRAM net over the limit, where the repair run's layout had three (up to 266 against 200). Its final database gives **SIGNOFF FAIL**: setup misses by 0.129 ns at slow on six shared BIST data endpoints, which the diodes load, and power is 116.76 mW. The layout antenna check fails on one other net (200.4 against 200), and the IR ECO stopped on its own guard, so the run has no handed-off database (run record "Pin diode run: diodes at the SRAM pins, and the layout antenna check"). The figures below are still the repair run's.
+
 ## Releases
 
 | Release | Commit | Verdicts | Run record |
@@ -20,6 +22,7 @@ The clock trees of the final database of the release 1.1 third run (commit 77b1d
 | 1.1, not signed off | 3960fea (first run) | both configurations SIGNOFF FAIL (clock pin slew, power); check-clock and check-hold-cells fail | "Release 1.1: clock tree power and area recovery" (`runs/2026-12-22-release-1.1.rst`) |
 | 1.1, not signed off | 25f6208 (second run) | both configurations SIGNOFF FAIL (a pending row that no longer failed, power); check-clock (0.638 ns) and check-hold-cells (2,223) fail | "Release 1.1, second run: the new gated branches and the timing ECO without the trim" (`runs/2026-12-22-release-1.1-second-run.rst`) |
 | 1.1, not signed off | 77b1d70, IR ECO at e79bf80 (third run) | final and IR ECO databases SIGNOFF OPEN, not signed off (goals: power, setup margin); check-hold-cells (2,091) fails; every release 1.0 target met | "Release 1.1, third run: hold repaired at global route, SRAM leaves raised after routing" (`runs/2026-12-22-release-1.1-third-run.rst`) |
+| Pin diode run, not signed off | 11b6ce2 | final database SIGNOFF FAIL (setup -0.129 ns at slow, power 116.76 mW); layout antenna check one net at 200.4; no IR ECO database | "Pin diode run: diodes at the SRAM pins, and the layout antenna check" (`runs/2026-12-24-pin-diodes.rst`) |
 | Repair run, not signed off | 6914893 (flow to detailed route at 94951b8) | final and IR ECO databases SIGNOFF FAIL on the goals only (power; the setup-goal pending row no longer failed); with the pending list of caef1f9, SIGNOFF OPEN on both (power open); check-clock (skew 0.809 ns at slow on maximum RC) and check-hold-cells (1,956) fail | "Repair run: template store and front end mended, clock judged at the corners' RC" (`runs/2026-12-23-repair-run.rst`) |
 
 To build a release, clone the repository, check out its commit, link `build` to an empty folder and run `make signoff`. Release 1.0 was built with `FLOW_THREADS=8`, release 1.1 with `FLOW_THREADS=12`, the repair run with `FLOW_THREADS=11`; detailed routing is not known to give the same wires at another thread count. Release 1.0's clock-tree stage named its SRAM clock buffers in an order that followed memory addresses, so two builds of 1.0 can differ from the detailed route on (run record "Release 1.0 router repeatability"); from 1.1 on the order is fixed. Two builds of the same 1.1 flow (25f6208 and the one before it) gave the same figures through the timing ECO.
@@ -46,7 +49,7 @@ Every figure comes from the repair run: `make signoff SIGNOFF_FLAGS=--record` at
 | Clock pin slew, sign-off clocks | at most 150 ps | met | met |
 | Slew and capacitance (sign-off electrical) | the Liberty limits | 0 pins over | 0 pins over |
 | IR drop at the virus power | at most 1.6% (19.2 mV) | 0.637% (7.65 mV) | 0.560% (6.72 mV) |
-| Router violations, DRC, LVS, antenna | none | DRC clean on the kit's main and well rules (extra rules and density not run); LVS passes with the SRAMs as black boxes; no antenna net | the same; frozen logic, ports, pins and outline unchanged |
+| Router violations, DRC, LVS, antenna | none | DRC clean on the kit's main and well rules (extra rules and density not run); LVS passes with the SRAMs as black boxes; sign-off's antenna check (SRAM abstracts) passes, and the layout check, run later on a rebuild, finds three SRAM nets up to 266 against 200 | the same; frozen logic, ports, pins and outline unchanged |
 | Testbench | every run passes | 16 of 16 items on RTL; gatesim 24 of 24 | gatesim 24 of 24 |
 | Coverage and mutants | 90% of lines and branches; all 85%, control 70% | pass: 99.8% of lines, 99.1% of branches; 29 of 30 mutants, 20 of 20 in control | same RTL |
 | Own checks | pass | floorplan, four-state, BIST fault detection (4 runs), scan shift (8 chains) pass; **clock check and hold cell count fail** | BIST fault detection, scan shift and the view check pass; **clock check and hold cell count fail** |
@@ -59,10 +62,15 @@ The RTL is frozen as of the design files of commit 0a3f886; later changes need a
 Open items, each a row of `signoff/pending` (run record "Repair run: template store and front end mended, clock judged at the corners' RC"):
 
 - Clock skew at slow on maximum RC (`make check-clock`): `clk` 0.809 ns and `ctrl_clk` 0.708 ns against 0.6; typical and fast pass. The late end is the gated branch of the scheduler's slot 14, whose level net carries 0.455 pF to eight leaf buffers on routed wires; the clock-tree stage hangs gates on placement estimates of such nets. Three changes to the timing ECO were run (branches hung higher on extracted wires twice, the leaf speed-up taken out); the first hoist crashed, the second ran with the speed-up that later proved to push the branch to 3.3 ns, and the run kept only the third. Not tried: the hoist without the speed-up, and the gates hung on routed-wire estimates at the clock-tree stage.
-- Virus power (goal `power_mw`): 116.54 mW against 116, a goal of the deferred power and area job.
+- Virus power (goal `power_mw`): 116.54 mW against 116, a goal of the deferred power and area job (116.76 mW in the pin diode run).
+- Antennas in the layout (`make check-antenna`): sign-off's antenna check reads the SRAM abstracts only, so this own check stands in (a 'tool:' row). The repair run's layout breaks the rule on three SRAM nets. The pin diode run's has no SRAM net over, and one other net at 200.4 against 200.
+- Setup in the pin diode run: -0.129 ns at slow on six shared BIST data endpoints, which its diodes load. No timing ECO was tried.
+- The IR ECO of the pin diode run stopped on its own guard (fast hold +0.011 ns against +0.018), so that run has no handed-off database.
 - Hold delay cells (`make check-hold-cells`): 1,956 against 1,500, a goal of the deferred power and area job.
 
 Known weaknesses, not failures of a check:
+
+- The diode step of `flow/diodes.tcl` counts an SRAM pin as bare when the legalizer put its diode more than 50 um away, so in the pin diode run about a hundred such pins got another diode at each call (826 from the ECO stages in all).
 
 - `flow/tree.tcl` still holds the leaf speed-up procedure that the timing ECO no longer calls; taking it out changes the inputs of the clock-tree stage, so it waits for the next full run.
 - `ctrl_clk`'s mean insertion is 0.176 ns before `clk`'s at slow; the tree matches the two on placement estimates only, and sign-off's crossing and timing checks pass.
