@@ -63,4 +63,5 @@ What failed or was not run
 
 - The IR ECO stopped on its own guard (fast hold WNS +0.011 ns against +0.018 ns at its start), so this run has no IR ECO database, no sign-off of ``signoff/tarifa_sm_eco.toml`` and no own checks on it.
 - About a hundred SRAM inputs got a new diode at every call of the diode step (257 and 195 in the timing ECO, 120, 106 and 101 in the electrical ECO) although their nets were not split. The legalizer had put their earlier diodes more than the 50 um reach away, up to about 290 um on the BIST nets, so the step counts those pins as bare each time. The extra diodes and their wires load the shared BIST nets.
+- The setup misses and the IR ECO stop have no row in ``signoff/pending``, because the specification's locked list of open items has none for them.
 - No timing ECO for the setup misses and no diode for the last antenna net were tried, for lack of time.

@@ -64,8 +64,11 @@ Open items, each a row of `signoff/pending` (run record "Repair run: template st
 - Clock skew at slow on maximum RC (`make check-clock`): `clk` 0.809 ns and `ctrl_clk` 0.708 ns against 0.6; typical and fast pass. The late end is the gated branch of the scheduler's slot 14, whose level net carries 0.455 pF to eight leaf buffers on routed wires; the clock-tree stage hangs gates on placement estimates of such nets. Three changes to the timing ECO were run (branches hung higher on extracted wires twice, the leaf speed-up taken out); the first hoist crashed, the second ran with the speed-up that later proved to push the branch to 3.3 ns, and the run kept only the third. Not tried: the hoist without the speed-up, and the gates hung on routed-wire estimates at the clock-tree stage.
 - Virus power (goal `power_mw`): 116.54 mW against 116, a goal of the deferred power and area job (116.76 mW in the pin diode run).
 - Antennas in the layout (`make check-antenna`): sign-off's antenna check reads the SRAM abstracts only, so this own check stands in (a 'tool:' row). The repair run's layout breaks the rule on three SRAM nets. The pin diode run's has no SRAM net over, and one other net at 200.4 against 200.
-- Setup in the pin diode run: -0.129 ns at slow on six shared BIST data endpoints, which its diodes load. No timing ECO was tried.
-- The IR ECO of the pin diode run stopped on its own guard (fast hold +0.011 ns against +0.018), so that run has no handed-off database.
+
+Misses of the pin diode run that have no row, because the specification's locked list of open items has none for them, so its sign-off fails:
+
+- Setup: -0.129 ns at slow on six shared BIST data endpoints, which its diodes load, and the setup goal with it. No timing ECO was tried.
+- The IR ECO stopped on its own guard (fast hold +0.011 ns against +0.018), so that run has no handed-off database.
 - Hold delay cells (`make check-hold-cells`): 1,956 against 1,500, a goal of the deferred power and area job.
 
 Known weaknesses, not failures of a check:
