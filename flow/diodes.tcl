@@ -3,8 +3,9 @@
 # check_antennas judges the nets into the SRAMs on their LEF abstracts, while the layout also counts the wires
 # and gates inside the macros, whose own wire takes up to 70 of the cumulative ratio limit of 200 at an input.
 # Every SRAM input, and every cell input that an SRAM output drives, therefore gets a diode beside it, unless
-# one on the same net lies within reach. A diode at an SRAM pin lands in the first row past the pin halo. Each
-# ECO stage adds diodes on the nets that it splits.
+# the same net already has the diode made for that pin, wherever the legalizer put it, or any diode within reach.
+# Each diode names its pin in the property pin_diode_for. A diode at an SRAM pin lands in the first row past the
+# pin halo. Each ECO stage adds diodes on the nets that it splits, since the split pin's diode stays behind.
 set diodes(macro_reach) 50.0
 set diodes(cell_reach) 20.0
 
@@ -37,7 +38,8 @@ proc protect_macro_pins {label} {
                     } else {
                         set place_y [expr {[$box yMax] + $halo}]
                     }
-                    lappend sites [list $net $x $y $x $place_y $diodes(macro_reach) macro]
+                    set key "[$inst getName]/[[$iterm getMTerm] getName]"
+                    lappend sites [list $net $x $y $x $place_y $diodes(macro_reach) macro $key]
                 }
                 OUTPUT {
                     foreach sink [$net getITerms] {
@@ -46,7 +48,8 @@ proc protect_macro_pins {label} {
                         if {[[$sink getMTerm] getIoType] ne "INPUT"} continue
                         lassign [$sink getAvgXY] ok x y
                         if {!$ok} { lassign [$cell getLocation] x y }
-                        lappend sites [list $net $x $y $x [lindex [$cell getLocation] 1] $diodes(cell_reach) cell]
+                        set key "[$cell getName]/[[$sink getMTerm] getName]"
+                        lappend sites [list $net $x $y $x [lindex [$cell getLocation] 1] $diodes(cell_reach) cell $key]
                     }
                 }
             }
@@ -55,20 +58,23 @@ proc protect_macro_pins {label} {
 
     # Place a diode wherever none lies within reach
     set added {}
-    set count [dict create macro 0 cell 0 covered 0]
+    set count [dict create macro 0 cell 0 covered 0 own 0]
     set index 0
     foreach site $sites {
-        lassign $site net x y place_x place_y reach kind
+        lassign $site net x y place_x place_y reach kind key
         set limit [expr {$reach * $dbu}]
         set covered 0
         foreach iterm [$net getITerms] {
             set cell [$iterm getInst]
             if {[[$cell getMaster] getName] ne $route(diode)} continue
+            set made_for [odb::dbStringProperty_find $cell pin_diode_for]
+            if {$made_for ne "NULL" && [$made_for getValue] eq $key} { set covered 2; break }
             set box [$cell getBBox]
             set dx [expr {([$box xMin] + [$box xMax]) / 2 - $x}]
             set dy [expr {([$box yMin] + [$box yMax]) / 2 - $y}]
             if {hypot($dx, $dy) <= $limit} { set covered 1; break }
         }
+        if {$covered == 2} { dict incr count own; continue }
         if {$covered} { dict incr count covered; continue }
         while {[$block findInst "pin_diode_${label}_$index"] ne "NULL"} { incr index }
         set diode [odb::dbInst_create $block $master "pin_diode_${label}_$index"]
@@ -76,11 +82,12 @@ proc protect_macro_pins {label} {
         $diode setLocation [expr {$place_x - [$master getWidth] / 2}] $place_y
         $diode setPlacementStatus PLACED
         [$diode findITerm A] connect $net
+        odb::dbStringProperty_create $diode pin_diode_for $key
         lappend added $diode
         dict incr count $kind
     }
-    puts [format "Pin diodes, %s: %d at SRAM inputs, %d at cells that SRAMs drive, %d pins already covered" \
-        $label [dict get $count macro] [dict get $count cell] [dict get $count covered]]
+    puts [format "Pin diodes, %s: %d at SRAM inputs, %d at cells that SRAMs drive; %d pins have their own diode, %d another within reach" \
+        $label [dict get $count macro] [dict get $count cell] [dict get $count own] [dict get $count covered]]
     global_connect
     return $added
 }
