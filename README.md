@@ -59,21 +59,16 @@ Every figure comes from the repair run: `make signoff SIGNOFF_FLAGS=--record` at
 
 The RTL is frozen as of the design files of commit 0a3f886; later changes need a reason from a report, a review or a failing test (Tarifa-SM specification, section RTL freeze). The floorplan sizes the die from the frozen netlist, so the repair run's outline (3,673.44 x 937.44 um) is 12 um narrower than release 1.0's, and its south-edge pins and tap pads lie up to 10.8 um further west (integration guide, Outline and pins).
 
-Open items, each a row of `signoff/pending` (run record "Repair run: template store and front end mended, clock judged at the corners' RC"):
+Open items, each a row of `signoff/pending`, with the figures of the current layout, the final database of the pin diode run (run record "Pin diode run: diodes at the SRAM pins, and the layout antenna check"):
 
-- Clock skew at slow on maximum RC (`make check-clock`): `clk` 0.809 ns and `ctrl_clk` 0.708 ns against 0.6; typical and fast pass. The late end is the gated branch of the scheduler's slot 14, whose level net carries 0.455 pF to eight leaf buffers on routed wires; the clock-tree stage hangs gates on placement estimates of such nets. Three changes to the timing ECO were run (branches hung higher on extracted wires twice, the leaf speed-up taken out); the first hoist crashed, the second ran with the speed-up that later proved to push the branch to 3.3 ns, and the run kept only the third. Not tried: the hoist without the speed-up, and the gates hung on routed-wire estimates at the clock-tree stage.
-- Virus power (goal `power_mw`): 116.54 mW against 116, a goal of the deferred power and area job (116.76 mW in the pin diode run).
-- Antennas in the layout (`make check-antenna`): sign-off's antenna check reads the SRAM abstracts only, so this own check stands in (a 'tool:' row). The repair run's layout breaks the rule on three SRAM nets. The pin diode run's has no SRAM net over, and one other net at 200.4 against 200.
-
-Misses of the pin diode run that have no row, because the specification's locked list of open items has none for them, so its sign-off fails:
-
-- Setup: -0.129 ns at slow on six shared BIST data endpoints, which its diodes load, and the setup goal with it. No timing ECO was tried.
-- The IR ECO stopped on its own guard (fast hold +0.011 ns against +0.018), so that run has no handed-off database.
-- Hold delay cells (`make check-hold-cells`): 1,956 against 1,500, a goal of the deferred power and area job.
+- Setup in func at slow (`slack`) and the release 1.1 setup-margin goal: -0.129 ns against at least +0.072, on 6 of 19,463 endpoints, all on the shared BIST data nets into the SRAMs. The cause is the diode step of that run's flow: it counted an SRAM pin as bare when the legalizer had put its diode more than 50 um away, so about a hundred pins got another diode at each ECO call (826 in all), and those diodes and their wires load the shared BIST data nets. From commit 223e499 the step keeps the diode made for a pin wherever it lies; no layout has been built with it yet.
+- Virus power (goal `power_mw`): 116.76 mW against 116, a goal of the deferred power and area job.
+- Hold delay cells (`make check-hold-cells`): 1,951 against 1,500, a goal of the deferred power and area job.
+- Clock skew at slow on maximum RC (`make check-clock`): `clk` 0.785 ns and `ctrl_clk` 0.708 ns against 0.6; typical (0.466 ns) and fast (0.325 ns) pass. In the repair run the late end was the gated branch of the scheduler's slot 14, whose level net carried 0.455 pF to eight leaf buffers on routed wires; the clock-tree stage hangs gates on placement estimates of such nets. Three changes to the timing ECO were run (branches hung higher on extracted wires twice, the leaf speed-up taken out); the first hoist crashed, the second ran with the speed-up that later proved to push the branch to 3.3 ns, and the flow keeps only the third. Not tried: the hoist without the speed-up, and the gates hung on routed-wire estimates at the clock-tree stage.
+- Antennas in the layout (`make check-antenna`, a 'tool:' row): sign-off's antenna check reads the SRAM abstracts only, so this own check stands in. One net is over the limit, the input of `_33344_` (sg13g2_inv_1), 200.4 against 200 on Metal4; no SRAM net is over.
+- The IR ECO (`ir-eco`): it stopped on its own guard, fast hold WNS +0.011 ns after its repair against +0.018 ns at its start, so the current layout has no IR ECO database, and neither that configuration's sign-off nor its own checks ran.
 
 Known weaknesses, not failures of a check:
-
-- The diode step of `flow/diodes.tcl` counts an SRAM pin as bare when the legalizer put its diode more than 50 um away, so in the pin diode run about a hundred such pins got another diode at each call (826 from the ECO stages in all).
 
 - `flow/tree.tcl` still holds the leaf speed-up procedure that the timing ECO no longer calls; taking it out changes the inputs of the clock-tree stage, so it waits for the next full run.
 - `ctrl_clk`'s mean insertion is 0.176 ns before `clk`'s at slow; the tree matches the two on placement estimates only, and sign-off's crossing and timing checks pass.
