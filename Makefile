@@ -14,7 +14,7 @@ export FLOW_RTL
 # Synthesis follows the RTL files and their list, not the bench settings that share design.json.
 SOURCES := $(if $(FLOW_RTL),$(FLOW_RTL),$(RTL))
 
-.PHONY: all flow synth floorplan power place cts groute route eco electrical final gds check-floorplan check-clock image pictures tree-picture \
+.PHONY: all flow synth floorplan power place cts groute route eco electrical antenna final gds check-floorplan check-clock image pictures tree-picture \
     early signoff own-checks own-checks-ir-eco check-clock-ir-eco check-hold-cells check-hold-cells-ir-eco bist-fault-ir-eco scan-shift-ir-eco bist-fault-final scan-shift-final clean-flow FORCE
 
 all: flow
@@ -31,6 +31,7 @@ groute: $(BUILD)/groute/stamp
 route: $(BUILD)/route/stamp
 eco: $(BUILD)/eco/stamp
 electrical: $(BUILD)/electrical/stamp
+antenna: $(BUILD)/antenna/stamp
 final: $(BUILD)/final/stamp
 gds: $(BUILD)/gds/stamp
 
@@ -75,8 +76,14 @@ $(BUILD)/electrical/stamp: $(BUILD)/eco/stamp FORCE
 	@$(STAMP) $@ --log $(BUILD)/electrical/electrical.log \
 	    --inputs $< flow/electrical.tcl flow/diodes.tcl flow/extract.tcl flow/guides.tcl $(SDC) $(SETUP) -- $(OPENROAD) flow/electrical.tcl
 
-# The final database comes from the electrical ECO, or from an earlier stage with FINAL_FROM=eco or route
-FINAL_FROM ?= electrical
+# Diodes beside the cell inputs that the layout antenna check finds over the rule (flow/antenna_eco.tcl)
+$(BUILD)/antenna/stamp: $(BUILD)/electrical/stamp FORCE
+	@$(STAMP) $@ --log $(BUILD)/antenna/antenna.log \
+	    --inputs $< flow/antenna_eco.tcl flow/guides.tcl flow/stream.py scripts/check_antenna_gds.py $(SETUP) -- \
+	    $(OPENROAD) flow/antenna_eco.tcl
+
+# The final database comes from the antenna ECO, or from an earlier stage with FINAL_FROM=electrical, eco or route
+FINAL_FROM ?= antenna
 $(BUILD)/final/stamp: $(BUILD)/$(FINAL_FROM)/stamp FORCE
 	@FINAL_FROM=$(FINAL_FROM) $(STAMP) $@ --log $(BUILD)/final/final.log --value $(FINAL_FROM) \
 	    --inputs $< flow/finish.tcl $(SDC) $(SETUP) -- $(OPENROAD) flow/finish.tcl

@@ -292,7 +292,7 @@ Antennas
 
 Every SRAM input, and every cell input that an SRAM output drives, has an ``sg13g2_antennanp`` diode on its net beside it, in the first row past the pin halo for an SRAM pin. The diodes are placed after the timing repair at global route, before the router's own antenna repair. A pin keeps its diode while it stays on the same net, wherever the legalizer put the diode, and each ECO that splits such a net puts a diode on the new net. The SRAM abstracts give only the gate area of an input, while the layout also counts the wire inside the macro (up to 70 of the cumulative ratio limit of 200) and the metal that joins an output's driver, so these nets are protected whatever layers the router takes. Other nets get diodes from the router's antenna repair, with a 30% margin on the ratio.
 
-Sign-off's antenna check reads the SRAM abstracts only. ``make check-antenna`` therefore runs the kit's antenna deck on the streamed layout, with the metal and gates inside the macros, made strict so that a diode or driver counts only from the metal that joins it. Each cumulative ratio must stay under 200.
+Sign-off's antenna check reads the SRAM abstracts only. ``make check-antenna`` therefore runs the kit's antenna deck on the streamed layout, with the metal and gates inside the macros, made strict so that a diode or driver counts only from the metal that joins it. Each cumulative ratio must stay under 200. The ECO stages route nets again after their last antenna repair, so the flow's last stage before the final database, the antenna ECO, runs the same check on the electrical ECO's layout and puts a diode beside each cell input that a marker names, placing only the new diodes and routing only their nets again. A marker inside an SRAM is not mended there. The final layout is checked again.
 
 Sizes and margins
 -----------------

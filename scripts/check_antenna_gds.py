@@ -186,13 +186,26 @@ def read_instances(odb, timeout):
 
 
 def instance_at(tiles, x, y):
+    """The smallest instance whose box holds the point, as (database name, master), or None"""
     found = [(name, master, box) for name, master, box in tiles.get((int(x // TILE), int(y // TILE)), [])
              if box[0] <= x <= box[2] and box[1] <= y <= box[3]]
     if not found:
-        return "no instance"
+        return None
     name, master, box = min(found, key=lambda entry: (entry[2][2] - entry[2][0]) * (entry[2][3] - entry[2][1]))
-    name = name.replace("\\", "")
-    return f"in {name} ({master})"
+    return name, master
+
+
+def write_markers(path, markers, top, tiles):
+    """One tab-separated row a marker, with the instance under it when a database was given"""
+    with open(path, "w") as table:
+        table.write("category\tx_um\ty_um\tratio\tcell\tinstance\tmaster\n")
+        for marker in markers:
+            left, bottom, right, top_edge = marker["box"]
+            x, y = (left + right) / 2, (bottom + top_edge) / 2
+            ratio = "" if marker["ratio"] is None else f"{marker['ratio']:.1f}"
+            found = instance_at(tiles, x, y) if tiles is not None and marker["cell"] == top else None
+            name, master = found if found else ("", "")
+            table.write(f"{marker['category']}\t{x:.3f}\t{y:.3f}\t{ratio}\t{marker['cell']}\t{name}\t{master}\n")
 
 
 def main():
@@ -205,6 +218,7 @@ def main():
     parser.add_argument("--run-mode", choices=("deep", "flat"), default="deep", help="run mode of the deck")
     parser.add_argument("--timeout", type=int, default=3 * 3600, help="seconds the deck may take")
     parser.add_argument("--odb", help="database of the same layout, to name the instance at each marker")
+    parser.add_argument("--markers", help="write the markers to this tab-separated table, a header alone when none")
     args = parser.parse_args()
 
     gds = pathlib.Path(args.gds).resolve()
@@ -224,6 +238,8 @@ def main():
         return fail(f"cannot make the strict deck: {error}")
     report = out / "antenna.lyrdb"
     report.unlink(missing_ok=True)
+    if args.markers:
+        pathlib.Path(args.markers).unlink(missing_ok=True)
     say(f"Checking antennas of {args.top} in {gds} with {deck}")
 
     # Run it
@@ -260,6 +276,9 @@ def main():
         except (ValueError, subprocess.TimeoutExpired) as error:
             return fail(f"cannot read the instances of {args.odb}: {error}")
 
+    if args.markers:
+        write_markers(args.markers, markers, args.top, tiles)
+
     # List every marker
     if markers:
         say(f"      {len(markers)} markers, at the gates of the failing nets, in um from the origin of {args.top}")
@@ -277,7 +296,8 @@ def main():
                       if key.endswith("_ratio") and key.lstrip("t").startswith(kind) and value > 0]
             text += f", ratio {marker['ratio']:.1f} ({', '.join(layers) or 'no layer'})"
         if tiles is not None:
-            text += f", {instance_at(tiles, x, y)}"
+            found = instance_at(tiles, x, y)
+            text += f", in {found[0].replace(chr(92), '')} ({found[1]})" if found else ", no instance"
         say(text)
 
     # Give the verdict

@@ -93,7 +93,7 @@ It runs the reference model's tests, the testbench with coverage and mutants thr
 | Target | What it does |
 |---|---|
 | `make place` | Synthesis, floorplan, power grid and placement into `build/flow/` |
-| `make gds` | The whole flow: scan, clock tree, global and detailed routing, the timing ECO and the electrical ECO on extracted wires, final database and GDS |
+| `make gds` | The whole flow: scan, clock tree, global and detailed routing, the timing ECO and the electrical ECO on extracted wires, the antenna ECO (diodes where the layout antenna check finds a cell input over the rule), final database and GDS |
 | `make signoff` | Builds to GDS, then signs off both configurations with `signoff run`: the final database (`signoff/tarifa_sm.toml`, reports in `build/signoff/tarifa_sm/`) and, beside it, the IR ECO's database (`signoff/tarifa_sm_eco.toml`, reports in `build/signoff/tarifa_sm_eco/`), each followed by its own checks; fails if any check fails |
 | `make ir_eco` | The IR drop ECO on the final database: hot spots from the node voltages of a sign-off IR run, straps and via stacks over them, clock buffers moved apart, into `build/flow/ir_final/` |
 | `make signoff-ir-eco` | `make ir_eco`, then `signoff run signoff/tarifa_sm_eco.toml` |
