@@ -14,7 +14,7 @@ export FLOW_RTL
 # Synthesis follows the RTL files and their list, not the bench settings that share design.json.
 SOURCES := $(if $(FLOW_RTL),$(FLOW_RTL),$(RTL))
 
-.PHONY: all flow synth floorplan power place cts groute route eco electrical antenna final gds check-floorplan check-clock image pictures tree-picture \
+.PHONY: all flow synth floorplan power place cts groute route eco electrical antenna trim final gds check-floorplan check-clock image pictures tree-picture \
     early signoff own-checks own-checks-ir-eco check-clock-ir-eco check-hold-cells check-hold-cells-ir-eco bist-fault-ir-eco scan-shift-ir-eco bist-fault-final scan-shift-final clean-flow FORCE
 
 all: flow
@@ -32,6 +32,7 @@ route: $(BUILD)/route/stamp
 eco: $(BUILD)/eco/stamp
 electrical: $(BUILD)/electrical/stamp
 antenna: $(BUILD)/antenna/stamp
+trim: $(BUILD)/trim/stamp
 final: $(BUILD)/final/stamp
 gds: $(BUILD)/gds/stamp
 
@@ -82,8 +83,14 @@ $(BUILD)/antenna/stamp: $(BUILD)/electrical/stamp FORCE
 	    --inputs $< flow/antenna_eco.tcl flow/guides.tcl flow/stream.py scripts/check_antenna_gds.py $(SETUP) -- \
 	    $(OPENROAD) flow/antenna_eco.tcl
 
-# The final database comes from the antenna ECO, or from an earlier stage with FINAL_FROM=electrical, eco or route
-FINAL_FROM ?= antenna
+# Smaller hold delay cells on setup paths whose hold has room (flow/trim.tcl)
+$(BUILD)/trim/stamp: $(BUILD)/antenna/stamp FORCE
+	@$(STAMP) $@ --log $(BUILD)/trim/trim.log \
+	    --inputs $< flow/trim.tcl flow/guides.tcl flow/extract.tcl $(SETUP) -- $(OPENROAD) flow/trim.tcl
+
+# The final database comes from the hold cell trim, or from an earlier stage with FINAL_FROM=antenna, electrical,
+# eco or route
+FINAL_FROM ?= trim
 $(BUILD)/final/stamp: $(BUILD)/$(FINAL_FROM)/stamp FORCE
 	@FINAL_FROM=$(FINAL_FROM) $(STAMP) $@ --log $(BUILD)/final/final.log --value $(FINAL_FROM) \
 	    --inputs $< flow/finish.tcl $(SDC) $(SETUP) -- $(OPENROAD) flow/finish.tcl

@@ -2,8 +2,8 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 set ::clock_tree_built 1
-# The final database comes from the antenna ECO, or from an earlier stage named by FINAL_FROM
-set from [expr {[info exists ::env(FINAL_FROM)] ? $::env(FINAL_FROM) : "antenna"}]
+# The final database comes from the hold cell trim, or from an earlier stage named by FINAL_FROM
+set from [expr {[info exists ::env(FINAL_FROM)] ? $::env(FINAL_FROM) : "trim"}]
 puts "Final database from the $from stage"
 load_stage $from
 set out [file dirname [stage_path final]]
