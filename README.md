@@ -12,7 +12,7 @@ The clock trees of the final database of the release 1.1 third run (commit 77b1d
 
 **Release 1.0 is the signed-off release** (commit f185d89, both configurations SIGNOFF PASS in its second release run). **The repair run is not signed off.** It builds a new layout of the RTL frozen at commit 0a3f886, in which the template store no longer loses a complete set to a load that does not complete and MAP_BUSY stays high after a framing error until the map writes drain, with the clock check and the hand-off views at sign-off's RC corners (run record "Repair run: template store and front end mended, clock judged at the corners' RC"). Both configurations pass every sign-off check but the goals: virus power (116.54 mW against the release 1.1 goal of 116) and a setup-goal pending row that no longer failed (setup +0.284 ns against the goal of +0.072), which gave SIGNOFF FAIL; with that row removed (caef1f9) the whole sign-off of the same databases, run again, gives **SIGNOFF OPEN** on both (29 and 30 checks passed, power open). The project's clock check fails the skew at the slow corner on maximum RC (0.809 ns against 0.6), and the hold delay cells (1,956) miss their release 1.1 goal. The power and area job of release 1.1 is deferred. Release 1.1's runs, on the RTL of 832e991, stay in the table below.
 
-**The hold cell trim run is the current layout, not signed off.** Its flow puts one diode beside each SRAM input and each cell input that an SRAM drives (commit 223e499), adds a diode wherever the layout antenna check finds a cell input over the rule (the antenna ECO, 01b5af0), and swaps a hold delay cell for a smaller one on a setup path whose hold has room (the hold cell trim, 39168dc). Its final database has no marker in the layout antenna check (`make check-antenna`) and meets setup (+0.080 ns at slow), and its sign-off gives **SIGNOFF OPEN**: every sign-off check passes but the power goal (116.78 mW against 116), on this database and on the IR ECO's. The IR ECO ran to its end this time (no stop on its guard), and its database gives SIGNOFF OPEN as well (power 116.82 mW). The project's clock check (skew 0.783 ns at slow) and hold cell count (1,955) fail on both (run record "Hold cell trim run: one diode a pin, the antenna ECO and the hold cell trim"). The pin diode run before it (11b6ce2) gave SIGNOFF FAIL on setup (-0.129 ns) and left one net at 200.4 in the layout check.
+**The hold cell trim run is the current layout, not signed off.** Its flow puts one diode beside each SRAM input and each cell input that an SRAM drives (commit 223e499), adds a diode wherever the layout antenna check finds a cell input over the rule (the antenna ECO, 01b5af0), and swaps a hold delay cell for a smaller one on a setup path whose hold has room (the hold cell trim, 39168dc). Its final database has no marker in the layout antenna check (`make check-antenna`) and meets setup (+0.080 ns at slow), and its sign-off gives **SIGNOFF OPEN**: every sign-off check passes but the power goal (116.78 mW against 116), on this database and on the IR ECO's. The IR ECO on it runs to its end, and its database gives SIGNOFF OPEN as well (power 116.82 mW). The project's clock check (skew 0.783 and 0.777 ns at slow) and hold cell count (1,955) fail on both (run record "Hold cell trim run: one diode a pin, the antenna ECO and the hold cell trim"). The pin diode run before it (11b6ce2) gave SIGNOFF FAIL on setup (-0.129 ns) and left one net at 200.4 in the layout check.
 
 ## Releases
 
